@@ -1,0 +1,232 @@
+# Lourmarin-HSU build
+
+# Settings
+BUILD ?= build/hsu
+LANE_NOZZLES ?= 32
+SYNTH_THREADS ?= 8
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_CONFIG := signoff/hsu.toml
+export PDK_ROOT
+
+# Core period of the raised-clock revision, read by the SDC
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+# Sources, as the design description lists them
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2> /dev/null)
+SDC_FILES := $(wildcard sdc/*.sdc) /opt/signoff/sdc.tcl
+FLOW_FILES := $(wildcard flow/*)
+
+comma := ,
+space := $(subst x, ,x)
+
+# Stage stamps
+# A stamp holds the hashes of a stage's input files and its settings, and is rewritten only when they
+# change, so a stage is redone when the content of its inputs changes and not when their dates do.
+# $(1) input files, $(2) settings
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' '$(2)' '$(TOOL_VERSIONS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
+endef
+
+STAMPS := $(BUILD)/stamps
+
+.PHONY: help
+help:
+	@echo "Targets, with results in $(BUILD):"
+	@echo "  synth       netlist and cell, flop and area counts"
+	@echo "  floorplan, place, cts, route, final   the layout stages"
+	@echo "  views       GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
+	@echo "  equiv       the routed netlist proved equal to the RTL (equiv-synth: the synthesized one)"
+	@echo "  early       sign-off's constraint checks on the placed design"
+	@echo "  bench       sign-off's design and testbench checks"
+	@echo "  signoff     the whole sign-off run"
+	@echo "  ci          what continuous integration runs"
+	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
+
+.PHONY: FORCE
+FORCE:
+
+# Design description
+.PHONY: rtl-files
+rtl-files:
+	@test -n "$(RTL_FILES)" || { echo "make: design.json lists no RTL files"; exit 1; }
+
+# Synthesis
+SYNTH := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/hsu.synth.v
+SYNTH_INPUTS = $(wildcard design.json) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIBRARIES)
+
+$(STAMPS)/synth.sha256: FORCE | rtl-files
+	$(call write_stamp,$(SYNTH_INPUTS),LANE_NOZZLES=$(LANE_NOZZLES) CORE_PERIOD=$(CORE_PERIOD))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	@echo "synth: LANE_NOZZLES=$(LANE_NOZZLES) into $(SYNTH)"
+	rm -rf $(SYNTH)
+	mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH))
+	cat $(SYNTH)/counts.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# Layout stages
+# Each stage runs its step of the flow without the flow's own checks of dates. The flow's input files,
+# such as the memory views that flow/config.mk writes, are made first by the flow's own rules.
+FLOW_SDC := sdc/layout.sdc
+FLOW_RESULTS := $(abspath $(BUILD)/flow)/results/ihp-sg13g2/hsu/base
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(BUILD)/flow) FLOW_VARIANT=base NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_TOOL_SETTINGS)
+
+# Flow constraints
+# The flow times the functional mode with the test controls free. It reads a copy of the SDC, which
+# finds the common constraints through HSU_SDC_DIR.
+export HSU_SDC_DIR := $(abspath sdc)
+
+FLOOR_DB := $(FLOW_RESULTS)/2_floorplan.odb
+PLACE_DB := $(FLOW_RESULTS)/3_place.odb
+CTS_DB := $(FLOW_RESULTS)/4_cts.odb
+ROUTE_DB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+FINAL_DEF := $(BUILD)/final/hsu.final.def
+FINAL_GDS := $(BUILD)/final/hsu.gds
+FLOW_SETTINGS = LANE_NOZZLES=$(LANE_NOZZLES) CORE_PERIOD=$(CORE_PERIOD)
+
+$(STAMPS)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(FLOOR_DB): $(STAMPS)/floorplan.sha256
+	@echo "floorplan: from $(SYNTH_NETLIST)"
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) yosys-dependencies
+	$(FLOW) do-1_synth
+	$(FLOW) do-floorplan
+
+$(STAMPS)/place.sha256: $(FLOOR_DB) FORCE
+	$(call write_stamp,$(FLOOR_DB) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(PLACE_DB): $(STAMPS)/place.sha256
+	@echo "place: from $(FLOOR_DB)"
+	$(FLOW) do-place
+
+$(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
+	$(call write_stamp,$(PLACE_DB) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(CTS_DB): $(STAMPS)/cts.sha256
+	@echo "cts: from $(PLACE_DB)"
+	$(FLOW) do-cts
+
+$(STAMPS)/route.sha256: $(CTS_DB) FORCE
+	$(call write_stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(ROUTE_DB): $(STAMPS)/route.sha256
+	@echo "route: from $(CTS_DB)"
+	$(FLOW) do-route
+
+$(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
+	$(call write_stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
+
+$(FINAL_DEF): $(STAMPS)/final.sha256
+	@echo "final: from $(ROUTE_DB)"
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	mkdir -p $(dir $(FINAL_DEF))
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_GDS)
+
+.PHONY: floorplan place cts route final
+floorplan: $(FLOOR_DB)
+place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DEF)
+
+# Hand-off views
+# Each corner's timing view is written in a session of its own, since a session with several corners
+# loaded gives the fast view the slow corner's clock-to-output times.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typ fast
+
+$(STAMPS)/views.sha256: $(FINAL_DEF) FORCE
+	$(call write_stamp,$(FINAL_DB) $(FINAL_GDS) $(SDC_FILES),)
+
+$(VIEWS)/hsu.lef: $(STAMPS)/views.sha256
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract CORNERS=$(corner) && \
+		cp $(FLOW_RESULTS)/hsu_$(corner).lib $(VIEWS)/hsu_$(corner).lib &&) true
+	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(VIEWS)/
+	cp sdc/func.sdc sdc/scan_shift.sdc sdc/hsu.sdc $(VIEWS)/
+	cp $(FLOW_RESULTS)/hsu.lef $@
+
+.PHONY: views
+views: $(VIEWS)/hsu.lef
+	@echo "views: parasitics for each corner are not extracted yet"
+	@exit 1
+
+# Equivalence
+EQUIV := $(BUILD)/equiv
+ROUTE_NETLIST := $(BUILD)/route/hsu.route.v
+
+$(STAMPS)/route_netlist.sha256: $(ROUTE_DB) FORCE
+	$(call write_stamp,$(ROUTE_DB),)
+
+$(ROUTE_NETLIST): $(STAMPS)/route_netlist.sha256
+	$(call write_layout_netlist,$(ROUTE_DB),$@)
+
+$(STAMPS)/equiv.sha256: $(ROUTE_NETLIST) FORCE
+	$(call write_stamp,$(ROUTE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$(LANE_NOZZLES))
+
+$(EQUIV)/route/passed: $(STAMPS)/equiv.sha256
+	@echo "equiv: $(ROUTE_NETLIST) against the RTL"
+	rm -f $@
+	$(call prove_equivalence,$(ROUTE_NETLIST),$(EQUIV)/route,$(SYNTH)/stages)
+	touch $@
+
+$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$(LANE_NOZZLES))
+
+$(EQUIV)/synth/passed: $(STAMPS)/equiv_synth.sha256
+	@echo "equiv: $(SYNTH_NETLIST) against the RTL"
+	rm -f $@
+	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIV)/synth,$(SYNTH)/stages)
+	touch $@
+
+.PHONY: equiv equiv-synth
+equiv: $(EQUIV)/route/passed
+equiv-synth: $(EQUIV)/synth/passed
+
+# Sign-off
+PLACE_DEF := $(BUILD)/place/hsu.place.def
+
+$(STAMPS)/place_def.sha256: $(PLACE_DB) FORCE
+	$(call write_stamp,$(PLACE_DB),)
+
+$(PLACE_DEF): $(STAMPS)/place_def.sha256
+	$(call write_def,$(PLACE_DB),$@)
+
+.PHONY: early bench signoff
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff: $(FINAL_DEF)
+	signoff run $(SIGNOFF_CONFIG)
+
+# Continuous integration
+.PHONY: ci
+ci: bench early equiv
