@@ -256,14 +256,14 @@ hd_fire[B] high to the first later rising edge at which hd_valid[L] is high,
 for each lane L. It is at most 9 cycles on every lane, for every fire that
 comes
 
-* at least 40 cycles after the last beat of its line was accepted on the
+* at least 64 cycles after the last beat of its line was accepted on the
   raster port, and
-* at least 40 cycles after every head port accepted the last beat of the
+* at least 56 cycles after every head port accepted the last beat of the
   previous line.
 
 With hd_ready held high, a line's readout, from its fire to the last beat on
 every port, takes at most 280 cycles. Fires spaced at least
-T(fire) = 280 + 40 = 320 cycles apart, each at least 40 cycles after its
+T(fire) = 280 + 56 = 336 cycles apart, each at least 64 cycles after its
 line's last raster beat, therefore always meet the latency limit. Two bars
 evenly interleaved at 139 kHz each fire every 539.6 cycles at 150 MHz.
 
@@ -371,8 +371,8 @@ Tile writes and row fetches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 31 rows of a line are fetched from the tile memories after its last beat
-is accepted and after the previous line is released, and before the line can
-be released. Row fetches take priority over tile writes, and reg_ack for a
+is accepted and after every head port has accepted the last beat of the
+previous line, and before the line can be released. Row fetches take priority over tile writes, and reg_ack for a
 tile write rises only after the row is written. A tile write whose reg_ack
 rose before a line's last beat was accepted is seen by that line. A write
 whose reg_req rose after the line was released is not. For a write in

@@ -44,7 +44,9 @@ module read_control (
   logic       next_busy;
   logic       setup_started;
   logic       setup_finished;
+  logic       rows_started;
   logic       rows_finished;
+  logic       rows_go;
   logic       snapshot_released;
   logic       accept;
   logic       setup_go;
@@ -112,25 +114,35 @@ module read_control (
   assign fetch_start = setup_done;
   assign release_snapshot = next_busy && setup_finished && rows_finished && !snapshot_released;
 
+  // Fetch the mask rows once the printed line is out of every lane.
+  // Each seam has a single row register, which the printed line uses to its
+  // last beat, and the rows are written with the new line's head offsets.
+  assign rows_go = next_busy && setup_finished && !rows_started && !printing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_busy <= 1'b0;
       setup_started <= 1'b0;
       setup_finished <= 1'b0;
+      rows_started <= 1'b0;
       rows_finished <= 1'b0;
       snapshot_released <= 1'b0;
       rows_fetch_start <= 1'b0;
       snap_release <= 1'b0;
     end else begin
-      rows_fetch_start <= accept;
+      rows_fetch_start <= rows_go;
       snap_release <= release_snapshot;
       if (release_lanes) begin
         next_busy <= 1'b0;
         setup_started <= 1'b0;
         setup_finished <= 1'b0;
+        rows_started <= 1'b0;
         rows_finished <= 1'b0;
         snapshot_released <= 1'b0;
       end else begin
+        if (rows_go) begin
+          rows_started <= 1'b1;
+        end
         if (accept) begin
           next_busy <= 1'b1;
         end

@@ -177,6 +177,9 @@ module readout #(
   ) u_xbar (
     .clk           (xbar_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .root_clk      (clk),
+    .region_enable (gate_enable[LANES]),
     .setup_valid   (group_valid),
     .setup_rank    (group_rank),
     .setup_slot    (group_slot),
@@ -223,10 +226,11 @@ module readout #(
     // Hold the rows of the seam right of this lane
     if (index < LANES - 1) begin : seam
       seam_row u_row (
-        .clk         (lane_clk[index]),
+        .scan_en     (scan_en),
+        .root_clk    (clk),
+        .region_enable(gate_enable[index]),
         .row_load    (mask_valid && mask_seam == 5'(index)),
         .row_data    (mask_data),
-        .release_line(release_lanes[GROUP]),
         .left_head   (next_head[index]),
         .right_head  (next_head[index + 1]),
         .row         (row[index])
@@ -247,6 +251,9 @@ module readout #(
     ) u_lane (
       .clk         (lane_clk[index]),
       .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .root_clk    (clk),
+      .region_enable(gate_enable[index]),
       .chain_load  (group_valid),
       .chain_shift (chain_shift),
       .chain_head  (chain_head),

@@ -1,16 +1,16 @@
 // Seam mask rows
 
 module seam_row (
-  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        root_clk,
+  input  logic        region_enable,
   input  logic        row_load,
   input  logic [63:0] row_data,
-  input  logic        release_line,
   input  logic [4:0]  left_head,
   input  logic [4:0]  right_head,
   output logic [63:0] row
 );
 
-  logic [63:0] next_row;
   logic [63:0] left_alone;
   logic [63:0] right_alone;
 
@@ -24,14 +24,20 @@ module seam_row (
     end
   end
 
-  // Hold the next row and make it current at the release
-  always_ff @(posedge clk) begin
-    if (row_load) begin
-      next_row <= row_data;
-    end
-    if (release_line) begin
-      row <= (next_row | left_alone) & ~right_alone;
-    end
+  // Gate the clock of the row register in place of hold multiplexers.
+  // The gate hangs on the ungated clock, one gate from the root.
+  logic row_clk;
+
+  hsu_clock_gate u_row_gate (
+    .clk        (root_clk),
+    .enable     (region_enable && row_load),
+    .test_enable(scan_en),
+    .gated_clk  (row_clk)
+  );
+
+  // Load the row of the next line
+  always_ff @(posedge row_clk) begin
+    row <= (row_data | left_alone) & ~right_alone;
   end
 
 endmodule

@@ -6,6 +6,9 @@ module xbar #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              root_clk,
+  input  logic                              region_enable,
   input  logic                              setup_valid,
   input  logic [19:0]                       setup_rank,
   input  logic [47:0]                       setup_slot,
@@ -270,6 +273,9 @@ module xbar #(
     ) u_select (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .root_clk       (root_clk),
+      .region_enable  (region_enable),
       .chain_load     (setup_valid),
       .chain_in       (chain_in),
       .rank           (rank[lane]),

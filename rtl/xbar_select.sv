@@ -5,6 +5,9 @@ module xbar_select #(
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
+  input  logic                                   root_clk,
+  input  logic                                   region_enable,
   input  logic                                   chain_load,
   input  logic [4:0]                             chain_in,
   output logic [4:0]                             rank,
@@ -97,10 +100,23 @@ module xbar_select #(
     end
   end
 
-  // Store it straight from the bank bus
-  always_ff @(posedge clk) begin
-    if (load) begin
-      buffer[write_pointer] <= selected;
+  // Store it straight from the bank bus.
+  // Each word slot has its own clock gate in place of a hold multiplexer on
+  // every bit, which saves about a sixth of the crossbar's area. The slot
+  // gates hang on the ungated clock beside the crossbar's own gate, so that
+  // every gated clock is one gate from the root.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : slots
+    logic slot_clk;
+
+    hsu_clock_gate u_gate (
+      .clk        (root_clk),
+      .enable     (region_enable && load && write_pointer == ENTRY_BITS'(slot)),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      buffer[slot] <= selected;
     end
   end
 
