@@ -214,7 +214,8 @@ with hd_data and hd_bar unchanged, until hd_ready[L] is sampled high; a beat is
 accepted in a cycle where both are high. Each released line produces exactly
 256 beats on every port, in nozzle order. A port may show gaps (hd_valid low)
 inside a line. hd_ready may be held low for any time: the port then stalls,
-and when its lane buffer fills, every lane stalls with it. hd_valid is low
+and once its lane buffer fills, the other lanes that share its fetch slot
+stall too, and with them in time the whole line. hd_valid is low
 while core_rst_n is asserted.
 
 Fire triggers
@@ -244,9 +245,11 @@ not been released. A fire is handled in the cycle after it is sampled:
 A dropped fire sets ``STATUS.FIRE_DROP[B]`` and adds one to the bar's count in
 ``FIRE_DROP_COUNT``. A line is ready when it has been completely received,
 the previous line has been read out of every lane (every port has accepted its
-256th beat), and the lanes hold its first words and mask rows. A held fire
-that finds its line not ready in the cycle after it was sampled sets
-``STATUS.LATE_FIRE[B]``; it still releases the line once it is ready.
+256th beat), its mask rows are loaded, and the first words of every lane
+have been fetched. A held fire that finds its line not ready in the cycle
+after it was sampled sets ``STATUS.LATE_FIRE[B]``; it still releases the line
+once it is ready. A fire that meets the latency conditions below never sets
+LATE_FIRE.
 
 Latency
 ~~~~~~~
@@ -262,9 +265,9 @@ comes
   previous line.
 
 With hd_ready held high, a line's readout, from its fire to the last beat on
-every port, takes at most 280 cycles. Fires spaced at least
-T(fire) = 280 + 56 = 336 cycles apart, each at least 64 cycles after its
-line's last raster beat, therefore always meet the latency limit. Two bars
+every port, takes at most 280 cycles. With hd_ready held high, fires spaced
+at least T(fire) = 280 + 56 = 336 cycles apart, each at least 64 cycles after
+its line's last raster beat, therefore meet the latency limit. Two bars
 evenly interleaved at 139 kHz each fire every 539.6 cycles at 150 MHz.
 
 Register port
@@ -280,7 +283,7 @@ The register port is a four-phase request/acknowledge port on reg_clk:
 3. The master lowers reg_req. The block lowers reg_ack, and the master may
    raise reg_req again once reg_ack is low.
 
-An access takes about 12 reg_clk cycles from reg_req to reg_ack. A tile write
+An access takes 5 to 11 reg_clk cycles from reg_req to reg_ack. A tile write
 takes longer when row fetches are using the tile memories. reg_rdata is 0
 after reg_rst_n and after core_rst_n.
 

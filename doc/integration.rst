@@ -1,0 +1,153 @@
+Lourmarin-HSU integration notes
+===============================
+
+Lourmarin-HSU (``hsu``) is delivered as a hard block in IHP SG13G2, in two
+revisions with the same pins and outline. The base revision runs at 150 MHz
+and the raised-clock revision at 156 MHz. Its outline is a rectangle with a
+height of 1.5 times its width, within 7 mm2, and is fixed at RTL freeze. This
+page tells you what the block expects at its boundary and what it hands you.
+The ports and registers themselves are specified in the Lourmarin-HSU
+interface specification.
+
+Clocks and resets
+-----------------
+
+=========  ======================================  ===========  ==========================
+Clock      func                                    scan_shift   Uncertainty
+=========  ======================================  ===========  ==========================
+core_clk   6.6667 ns, 6.4103 ns in the raised one  40 ns        setup 3% of the period,
+                                                                hold 50 ps
+reg_clk    20 ns                                   40 ns        as core_clk
+=========  ======================================  ===========  ==========================
+
+The two clocks are asynchronous to each other in both modes, and the block
+synchronizes everything that crosses between them. Each clock has its own
+tree inside the block. The timing views give the insertion delay from the
+clock pin, which your tree has to balance against the registers that talk to
+the block.
+
+``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any
+time, alone or together. The block releases them through its own
+synchronizers. Hold each one low for at least 4 cycles of core_clk and
+4 cycles of reg_clk, which is 80 ns in functional mode. In test_mode the
+reset pins drive the registers directly, so keep both high while you shift.
+
+``scan_en`` and ``test_mode`` are static and both 0 in functional operation.
+Each cycle in which ``hd_fire[B]`` is high counts as one fire, so give one
+single-cycle pulse a line.
+
+Port timing budgets
+-------------------
+
+Each budget is the part of the period that your side of the path uses
+outside the block. It counts from the mean arrival of the block's clock at
+its registers, and it is the same fraction of the period in both modes and
+both revisions. The block is timed with an sg13g2_buf_4 driving each input
+and 10 fF on each output, and every port has a buffer next to its pin.
+
+=======================================  ========  ============  =======  ========  ==========
+Ports                                    Clock     Your budget   150 MHz  156 MHz   scan_shift
+=======================================  ========  ============  =======  ========  ==========
+``ras_tdata``, ``ras_tuser``,            core_clk  40% in        2.67 ns  2.56 ns   16 ns
+``ras_tlast``, ``ras_tvalid``
+``ras_tready``                           core_clk  40% out       2.67 ns  2.56 ns   16 ns
+``hd_ready``, ``hd_fire``                core_clk  50% in        3.33 ns  3.21 ns   20 ns
+``hd_valid``, ``hd_data``, ``hd_bar``    core_clk  50% out       3.33 ns  3.21 ns   20 ns
+``reg_req``, ``reg_we``, ``reg_addr``,   reg_clk   45% in        9 ns     9 ns      18 ns
+``reg_wdata``
+``reg_ack``, ``reg_rdata``               reg_clk   45% out       9 ns     9 ns      18 ns
+``scan_en``, ``test_mode``,              core_clk  45% in        3.00 ns  2.88 ns   18 ns
+``scan_in[14:0]``, ``scan_out[14:0]``    and out
+``scan_in[15]``, ``scan_out[15]``        reg_clk   45% in        9 ns     9 ns      18 ns
+                                                   and out
+=======================================  ========  ============  =======  ========  ==========
+
+The raster budget assumes the line-store DMA sits next to the west edge, and
+the head budget the head interface across the die on the east.
+
+Pin edges
+---------
+
+===================================================  ===================================================
+Ports                                                Edge
+===================================================  ===================================================
+``ras_*``                                            West, only at the heights of the 8 bank channels
+``hd_valid``, ``hd_ready``, ``hd_bar``, ``hd_data``  East, one group a lane in lane order, lane 0 south
+``hd_fire``                                          East, in the middle
+``reg_*``                                            South, at the south end of the crossbar strip
+Clocks, resets, ``scan_en``, ``test_mode``           South, in the middle
+``scan_in``, ``scan_out``                            South
+===================================================  ===================================================
+
+West and east pins are on Metal3 and Metal5, south pins on Metal2 and
+Metal4. The LEF gives each pin's exact place.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The memories'
+array supply is joined to ``VDD`` inside. The grid is made of Metal1 rails,
+vertical TopMetal1 straps and horizontal TopMetal2 straps, and the TopMetal2
+straps are the block's supply pins in the LEF. Join your grid to them along
+their length.
+
+The block is held to a static IR drop of 3% on each rail with its own
+straps taken as the sources. Drops of the levels add, so your grid's drop
+down to these straps comes on top, and the chip's budget has to be divided
+between the levels. The block's figure rests on the memories' abstract
+view and typical power data and is an estimate.
+
+Keep 5 um between your TopMetal2 lines and the block's wherever one of them
+is wider than 5 um and they run side by side for more than 50 um, as the
+kit's rule TM2.bR asks. The block uses every layer up to TopMetal2, so route
+nothing across it and place nothing inside its outline.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/hsu/views/``.
+
+=================================  =============================================================
+File                               Contents
+=================================  =============================================================
+``hsu.gds``                        Layout, with the cells and memories merged in
+``hsu.lef``                        Outline, pins and obstructions
+``hsu_slow.lib``, ``hsu_typ.lib``  Timing views, one for each corner, each written in a session
+``hsu_fast.lib``                   of its own
+``6_final.v``                      Netlist of the routed design, scan chains included
+``func.sdc``, ``scan_shift.sdc``,  Constraints of each mode, with the common part in ``hsu.sdc``
+``hsu.sdc``
+=================================  =============================================================
+
+The constraint files take their port budgets from the SDC helper of the
+sign-off installation, so read them where that is installed, or put in the
+budgets of the table above. The parasitics of each corner (SPEF) are not
+extracted yet, and until they are, ``make views`` stops with a message after
+writing the files above.
+Check the sign-off status in the README before you use the views.
+
+The LEF carries no antenna figures for the pins. Put an antenna diode
+(sg13g2_antennanp) next to every gate that a block output drives and next to
+every block input before your global routing, or nets that cross the edge
+can break the antenna rule in the GDS while your own check passes.
+
+What you provide
+----------------
+
+* core_clk and reg_clk at the periods above, with the tester driving both
+  at 25 MHz in scan shift.
+* Both resets, each held for the minimum length.
+* The raster stream from the line-store DMA, in lines of exactly 497 beats,
+  within its budget on the west side.
+* The head interface on the east side, within its budget, with one
+  ``hd_fire`` pulse a line. The 9-cycle fire latency holds for a fire that
+  comes at least 64 cycles after its line's last raster beat and at least
+  56 cycles after every head port accepted the previous line's last beat.
+  With ``hd_ready`` high a readout takes at most 280 cycles, so fires at
+  least T(fire) = 280 + 56 = 336 cycles apart meet the second condition.
+* A four-phase register master on reg_clk.
+* ``scan_en`` and ``test_mode`` held at 0 outside test, and the 16 scan
+  chains connected to the tester, chain 15 on reg_clk.
+* The supply straps joined along their length, your own part of the IR drop
+  budget, and the TopMetal2 spacing beside the block.
