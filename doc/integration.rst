@@ -120,7 +120,7 @@ File                               Contents
 ``hsu.sdc``
 =================================  =============================================================
 
-The constraint files take their port budgets from the SDC helper of the
+The constraint files take their port budgets from the SDC procedures of the
 sign-off installation, so read them where that is installed, or put in the
 budgets of the table above. The parasitics of each corner (SPEF) are not
 extracted yet, and until they are, ``make views`` stops with a message after
