@@ -1,0 +1,65 @@
+# Flow settings of hsu
+
+# Design and inputs
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+HSU_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = hsu
+export DESIGN_NICKNAME ?= hsu
+export SYNTH_NETLIST_FILES ?= $(HSU_ROOT)/build/hsu/synth/hsu.synth.v
+export SDC_FILE ?= $(HSU_ROOT)/sdc/layout.sdc
+
+# Memories and corners
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_VIEWS := $(abspath $(or $(WORK_HOME),.))/sram_views
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS += $(PLATFORM_DIR)/gds/$(SRAM).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
+
+# Memory views with their load limit
+# Each call of the flow writes them under the work folder when they are missing or stale, since
+# the flow's steps are called without make's own dates.
+SRAM_VIEW_NAMES = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+SRAM_VIEW_LOG := $(foreach view,$(SRAM_VIEW_NAMES),$(shell $(FLOW_DIR)/sram_views.sh \
+  $(PLATFORM_DIR)/lib/$(SRAM)_$(view).lib $(SRAM_VIEWS)/$(SRAM)_$(view).lib))
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placement.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+
+# Repair margins
+# Setup is repaired with the 0.26 ns between the base and the raised clock period, so that the
+# raised-clock rounds touch few cells. Hold into the memories needs 0.1 ns.
+export SETUP_SLACK_MARGIN = 0.26
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
