@@ -28,6 +28,8 @@ module mask (
   logic        fetching;
   logic [4:0]  seam;
   logic [4:0]  issue_seam;
+  logic [63:0]  tile_choices;
+  logic [255:0] row_choices;
   logic        issue;
   logic [1:0]  issue_tile;
   logic [7:0]  issue_row;
@@ -75,8 +77,11 @@ module mask (
   // Issue one seam a cycle, seam 0 on the start pulse
   assign issue      = rows_fetch_start | fetching;
   assign issue_seam = fetching ? seam : 5'd0;
-  assign issue_tile = snap_tile[2*issue_seam +: 2];
-  assign issue_row  = snap_row[8*issue_seam +: 8];
+  // Pad the snapshot to 32 seams so that no read reaches past its end
+  assign tile_choices = {2'd0, snap_tile};
+  assign row_choices  = {8'd0, snap_row};
+  assign issue_tile   = tile_choices[2*issue_seam +: 2];
+  assign issue_row    = row_choices[8*issue_seam +: 8];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -193,9 +193,11 @@ module reg_file (
       if (head_select) begin
         head[bank][index] <= access_data[4:0];
       end
-      if (seam_select) begin
-        seam_tile[bank][index]  <= access_data[1:0];
-        seam_phase[bank][index] <= access_data[15:8];
+      for (int k = 0; k < 31; k++) begin
+        if (seam_select && index == 5'(k)) begin
+          seam_tile[bank][k]  <= access_data[1:0];
+          seam_phase[bank][k] <= access_data[15:8];
+        end
       end
     end
   end
@@ -297,13 +299,19 @@ module reg_file (
   end
 
   // Select the read value
+  // Address 31 of the seam block is unmapped. Seams are picked by comparison,
+  // so that no read reaches past the end of the arrays.
   always_comb begin
     read_value = 32'd0;
     if (head_select) begin
       read_value[4:0] = head[bank][index];
     end else if (seam_select) begin
-      read_value[1:0]  = seam_tile[bank][index];
-      read_value[15:8] = seam_phase[bank][index];
+      for (int k = 0; k < 31; k++) begin
+        if (index == 5'(k)) begin
+          read_value[1:0]  = seam_tile[bank][k];
+          read_value[15:8] = seam_phase[bank][k];
+        end
+      end
     end else begin
       case (access_address)
         AddrId:           read_value = Identity;
