@@ -49,9 +49,38 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "hsu_tb",
+    "files": [
+      "model/hsu_model.sv",
+      "tb/hsu_scoreboard.sv",
+      "tb/hsu_raster_source.sv",
+      "tb/hsu_head_sink.sv",
+      "tb/hsu_register_master.sv",
+      "tb/hsu_port_checks.sv",
+      "tb/hsu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "timescale": "1ns/1ps",
+    "seconds": 15,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=offsets +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=raster_errors +seed=5",
+      "+test=fires +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_min +seed=9",
+      "+test=mask_rows +seed=10"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/hsu_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],

@@ -1,0 +1,951 @@
+// Runs of the hsu testbench
+
+  // Common steps of the runs
+  function automatic bit bar_pending(int bar);
+    foreach (packets[i]) if (packets[i].bar[0] == bar[0]) return 1;
+    return raster.busy && raster.current_bar == bar[0];
+  endfunction
+
+  // Wait until every queued line of a bar has sampled its configuration
+  task automatic wait_sampled(int bar);
+    while (bar_pending(bar)) @(posedge core_clk);
+  endtask
+
+  function automatic line_record newest_line();
+    if (board.tracker.lines.size() == 0) return null;
+    return board.tracker.lines[board.tracker.lines.size() - 1];
+  endfunction
+
+  // Queue a line and return its record once its first beat is taken
+  task automatic send_line(int bar, output line_record line, input bit nonzero = 0);
+    int lines_before;
+    lines_before = board.tracker.next_id;
+    queue_line(bar, nonzero);
+    while (board.tracker.next_id == lines_before) @(posedge core_clk);
+    line = newest_line();
+  endtask
+
+  task automatic wait_complete(line_record line);
+    while (!line.complete && !line.discarded && !line.flushed) @(posedge core_clk);
+  endtask
+
+  task automatic wait_done(line_record line, int limit_cycles = 5000);
+    longint start;
+    start = cycle;
+    while (!line.done && !line.flushed && cycle - start < limit_cycles) @(posedge core_clk);
+    if (!line.done && !line.flushed)
+      board.fail($sformatf("line %0d is not read out %0d cycles after %0d", line.id, limit_cycles, start));
+  endtask
+
+  // Fire so that the fire is sampled at a given cycle
+  task automatic fire_at(bit [1:0] bits, longint at_cycle);
+    while (cycle < at_cycle - 1) @(posedge core_clk);
+    pulse_fire(bits);
+  endtask
+
+  // Fire once the line meets the latency conditions
+  task automatic fire_timely(bit [1:0] bits, line_record line);
+    longint at_cycle;
+    wait_complete(line);
+    if (line.previous != null) wait_done(line.previous);
+    at_cycle = line.last_cycle + LINE_GAP;
+    if (line.previous != null && line.previous.done_cycle + READOUT_GAP > at_cycle)
+      at_cycle = line.previous.done_cycle + READOUT_GAP;
+    if (at_cycle < cycle + 1) at_cycle = cycle + 1;
+    fire_at(bits, at_cycle);
+  endtask
+
+  task automatic clear_status();
+    write_register(ADDR_STATUS, 32'h0000_001F);
+    write_register(ADDR_LINE_ERR_COUNT, $urandom);
+    write_register(ADDR_FIRE_DROP_COUNT, $urandom);
+  endtask
+
+  task automatic expect_drops(int bar0, int bar1, string what);
+    expect_register(ADDR_FIRE_DROP_COUNT, 32'hFFFF_FFFF, word_t'(bar0) | (word_t'(bar1) << 16), what);
+  endtask
+
+  task automatic wait_port_idle();
+    while (port_locked) @(negedge reg_clk);
+  endtask
+
+  // Good lines of a bar since the last core reset
+  function automatic int completed_since_reset(int bar);
+    int total;
+    total = 0;
+    foreach (board.tracker.lines[i]) if (board.tracker.lines[i].complete && board.tracker.lines[i].bar == bar) total++;
+    return total;
+  endfunction
+
+  // Give every head of a bar a random offset
+  task automatic randomize_heads(int bar);
+    for (int h = 0; h < HEADS; h++) write_head(bar, h, int'($urandom_range(31)) - 16);
+  endtask
+
+  // Forget what a core reset cleared
+  task automatic note_core_reset();
+    expected_count = '{0, 0};
+  endtask
+
+  task automatic load_rows(int tiles[$], int first, int count);
+    int rows[$];
+    for (int r = 0; r < count; r++) rows.push_back((first + r) % 256);
+    write_pool(tiles, rows);
+  endtask
+
+  // Run workload: both bars alternating at the fastest legal line rate
+  task automatic run_workload();
+    int lines;
+    line_record first;
+    line_record last;
+    longint span;
+    lines = 12;
+    phase("load the mask tiles");
+    load_rows('{0, 1, 2, 3}, 0, 10);
+    phase("configure both bars with fixed offsets");
+    write_web(0, 37);
+    write_web(1, -23);
+    for (int b = 0; b < 2; b++) begin
+      randomize_heads(b);
+      for (int k = 0; k < SEAMS; k++) write_seam(b, k, $urandom_range(3), $urandom_range(3));
+    end
+    wait_port_idle();
+    phase($sformatf("print %0d lines back to back, fired as soon as allowed", lines));
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
+    polling = 1;
+    for (int i = 0; i < lines; i++) queue_line(i % 2);
+    drain();
+    polling = 0;
+    wait_port_idle();
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    first = board.tracker.lines[0];
+    last = board.tracker.lines[board.tracker.lines.size() - 1];
+    if (board.lines_checked != lines)
+      board.fail($sformatf("%0d of %0d lines were printed", board.lines_checked, lines));
+    span = last.done_cycle - first.first_cycle;
+    phase($sformatf("%0d cycles from the first raster beat to the last head beat, %0d status reads", span, polls));
+    $display("FIGURE line_cycles %0d", (span + lines - 1) / lines);
+    $display("FIGURE readout_cycles %0d", board.max_readout);
+  endtask
+
+  // Run idle: quiet data ports, register port polling
+  task automatic run_idle();
+    phase("poll STATUS with the raster and head ports quiet");
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    polling = 1;
+    wait_cycles(4000);
+    polling = 0;
+    wait_port_idle();
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    phase($sformatf("%0d status reads", polls));
+    if (polls < 20) board.fail($sformatf("only %0d status reads in the idle run", polls));
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "idle");
+  endtask
+
+  // Set every head offset of a bar, writing only those that change
+  task automatic write_heads(int bar, int offsets[HEADS]);
+    for (int h = 0; h < HEADS; h++) begin
+      word_t now;
+      now = board.registers.config_field[head_address(bar, h)].current_max();
+      if (now != (word_t'(offsets[h]) & HEAD_MASK)) write_head(bar, h, offsets[h]);
+    end
+  endtask
+
+  task automatic offsets_line(int bar, int web, int offsets[HEADS], bit nonzero, string label);
+    wait_sampled(bar);
+    phase($sformatf("bar %0d: %s", bar, label));
+    write_web(bar, web);
+    write_heads(bar, offsets);
+    repeat (5) write_seam(bar, $urandom_range(30), random_pool_tile(), phase_for_row(bar, random_pool_row(10)));
+    queue_line(bar, nonzero);
+  endtask
+
+  // Run offsets: random and extreme web and head offsets
+  task automatic run_offsets();
+    int offsets[HEADS];
+    int value;
+    phase("load the mask tiles");
+    load_rows('{0, 1, 2, 3}, 0, 16);
+    foreach (offsets[h]) offsets[h] = int'($urandom_range(31)) - 16;
+    offsets_line(0, -2048, offsets, 1, "web -2048");
+    foreach (offsets[h]) offsets[h] = int'($urandom_range(31)) - 16;
+    offsets_line(1, 2047, offsets, 1, "web +2047");
+    foreach (offsets[h]) offsets[h] = -16;
+    offsets_line(0, int'($urandom_range(4095)) - 2048, offsets, 1, "every head at -16");
+    foreach (offsets[h]) offsets[h] = 15;
+    offsets_line(1, int'($urandom_range(4095)) - 2048, offsets, 1, "every head at +15");
+    foreach (offsets[h]) offsets[h] = (h % 4 < 3) ? 15 : -16;
+    offsets_line(0, 16, offsets, 1, "web +16, heads h mod 4 below 3 at +15 and the rest at -16");
+    value = 0;
+    foreach (offsets[h]) begin
+      offsets[h] = value;
+      case (h % 3)
+        0: value = value + 15;
+        1: value = value;
+        default: value = value - 16;
+      endcase
+      if (value > 15) value = 15;
+      if (value < -16) value = -16;
+    end
+    offsets_line(1, int'($urandom_range(200)) - 100, offsets, 1, "neighbours differing by +15, 0 and -16");
+    foreach (offsets[h]) offsets[h] = 0;
+    offsets[1] = 8;
+    offsets_line(0, 0, offsets, 1, "web 0, head 1 at +8 and the rest at 0");
+    foreach (offsets[h]) offsets[h] = -16;
+    offsets_line(1, int'($urandom_range(4095)) - 2048, offsets, 1, "every head at -16");
+    foreach (offsets[h]) offsets[h] = 15;
+    offsets_line(0, int'($urandom_range(4095)) - 2048, offsets, 1, "every head at +15");
+    for (int i = 0; i < 8; i++) begin
+      foreach (offsets[h]) offsets[h] = int'($urandom_range(31)) - 16;
+      offsets_line(i % 2 == 0 ? 1 : 0, int'($urandom_range(4095)) - 2048, offsets, 1,
+                   "random web and head offsets");
+    end
+    drain();
+
+    phase("restart the line counts and choose new tiles and phases for every seam");
+    write_line_count(0, 0);
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < SEAMS; k++) write_seam(b, k, random_pool_tile(), phase_for_row(b, random_pool_row(10)));
+    for (int i = 0; i < 4; i++) begin
+      string label;
+      label = "every head at +15, another web";
+      if (i % 2 == 0) label = "every head at -16, another web";
+      foreach (offsets[h]) offsets[h] = (i % 2 == 0) ? -16 : 15;
+      offsets_line(i % 2, int'($urandom_range(4095)) - 2048, offsets, 1, label);
+      foreach (offsets[h]) offsets[h] = (h % 4 < 3) ? 15 : -16;
+      offsets_line(1 - i % 2, 16 + 32 * (int'($urandom_range(127)) - 64), offsets, 1,
+                   "heads h mod 4 below 3 at +15 and the rest at -16, web 16 modulo 32");
+    end
+    for (int i = 0; i < 6; i++) begin
+      foreach (offsets[h]) offsets[h] = int'($urandom_range(31)) - 16;
+      offsets_line(i % 2, int'($urandom_range(4095)) - 2048, offsets, i % 3 != 0, "random web and head offsets");
+    end
+    drain();
+  endtask
+
+  // Run backpressure: random hd_ready and long stalls on one lane
+  task automatic run_backpressure();
+    int percent[3];
+    percent = '{90, 55, 25};
+    phase("load the mask tiles and configure both bars");
+    load_rows('{0, 1}, 0, 16);
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      randomize_heads(b);
+      repeat (10) write_seam(b, $urandom_range(30), random_pool_tile(), phase_for_row(b, random_pool_row(10)));
+    end
+    wait_port_idle();
+    phase("print 8 lines with hd_ready random on every lane and gaps in the raster stream");
+    heads.ready_percent = 70;
+    raster.gap_percent = 10;
+    for (int i = 0; i < 8; i++) queue_line(i % 2, i % 3 == 0);
+    wait_cycles(1500);
+    phase("hold lane 13 stalled for 2500 cycles");
+    heads.stall_lane = 13;
+    heads.stall_cycles = 2500;
+    wait_cycles(4000);
+    phase("hold lane 0 stalled for 1200 cycles with every other lane ready");
+    heads.ready_percent = 100;
+    heads.stall_lane = 0;
+    heads.stall_cycles = 1200;
+    wait_cycles(600);
+    heads.ready_percent = 40;
+    drain(60000);
+    foreach (percent[i]) begin
+      phase($sformatf("print 2 lines with hd_ready high %0d%% of the time on every lane", percent[i]));
+      heads.ready_percent = percent[i];
+      queue_line(0, 1);
+      queue_line(1, 1);
+      drain(30000);
+    end
+
+    phase("stall each lane in turn for 120 cycles");
+    heads.ready_percent = 100;
+    for (int i = 0; i < 4; i++) queue_line(i % 2, 1);
+    for (int lane = 0; lane < HEADS; lane++) begin
+      heads.stall_lane = lane;
+      heads.stall_cycles = 120;
+      wait_cycles(130);
+    end
+    drain(20000);
+    raster.gap_percent = 0;
+  endtask
+
+  // Run raster_errors: short, long and bar-changing lines and a core reset mid-line
+  task automatic run_raster_errors();
+    line_record line;
+    phase("load the mask tiles and configure both bars");
+    load_rows('{0, 1}, 0, 12);
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      randomize_heads(b);
+      repeat (6) write_seam(b, $urandom_range(30), random_pool_tile(), phase_for_row(b, random_pool_row(6)));
+    end
+    wait_port_idle();
+
+    phase("a good line, a short line of 300 beats and a good line, fires held back");
+    fire_gate = 0;
+    queue_line(0, 1);
+    queue_bad(1, 300, 299);
+    queue_line(1);
+    wait_raster_idle();
+    wait_cycles(200);
+    fire_gate = 1;
+    drain();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "short line");
+    expect_register(ADDR_STATUS, 32'h1, 1, "short line");
+
+    phase("a good line, then a long line of 600 beats into the other half");
+    fire_gate = 0;
+    queue_line(0, 1);
+    queue_bad(0, 600, 599);
+    queue_line(1);
+    wait_raster_idle();
+    wait_cycles(100);
+    fire_gate = 1;
+    drain();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 2, "long line");
+
+    phase("a line whose bar changes at beat 250, and one whose last beat changes bar");
+    fire_gate = 0;
+    queue_line(1);
+    queue_bad(1, LINE_BEATS, LINE_BEATS - 1, 250);
+    queue_bad(0, LINE_BEATS, LINE_BEATS - 1, LINE_BEATS - 1);
+    queue_line(0, 1);
+    wait_raster_idle();
+    fire_gate = 1;
+    drain();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 4, "bar change");
+
+    phase("clear the error status");
+    clear_status();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 0, "cleared count");
+    expect_register(ADDR_STATUS, 32'h1F, 0, "cleared status");
+
+    phase("core reset at beat 200 of a line, the DMA resumes with the rest");
+    queue_line(0);
+    wait_beats(200);
+    #(0.3 * core_period_ns);
+    pulse_reset(1, 0, 100.0);
+    note_core_reset();
+    wait_raster_idle();
+    phase("a good line after the reset");
+    queue_line(0, 1);
+    queue_line(1);
+    drain();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "line cut by the reset");
+    expect_register(ADDR_LINE_COUNT, 32'hFFFF, 32'h0101, "lines after the reset");
+  endtask
+
+  // Run fires: fire order, spacing, early, wrong-bar, double and cancelled fires
+  task automatic run_fires();
+    word_t value;
+    line_record first;
+    line_record second;
+    longint at_cycle;
+    phase("load the mask tiles and configure both bars");
+    load_rows('{0, 2}, 0, 16);
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      randomize_heads(b);
+      repeat (6) write_seam(b, $urandom_range(30), random_pool_tile(), phase_for_row(b, random_pool_row(10)));
+    end
+    wait_port_idle();
+    auto_fire = 0;
+
+    phase("a fire for each bar with no line");
+    pulse_fire(2'b01);
+    wait_cycles(10);
+    pulse_fire(2'b10);
+    wait_cycles(10);
+    expect_drops(1, 1, "fires with no line");
+    expect_register(ADDR_STATUS, 32'h0000_0E06, 32'h6, "fires with no line");
+    clear_status();
+
+    phase("a job whose first line is for bar 1 while bar 0 fires first");
+    send_line(1, first);
+    send_line(0, second);
+    wait_complete(second);
+    fire_at(2'b01, second.last_cycle + LINE_GAP);
+    wait_cycles(100);
+    pulse_fire(2'b10);
+    wait_done(first);
+    fire_timely(2'b01, second);
+    wait_done(second);
+    expect_drops(1, 0, "job starting with bar 1");
+    clear_status();
+
+    phase("fires for bar 0 then bar 1, exactly T(fire) apart");
+    send_line(0, first);
+    send_line(1, second);
+    wait_complete(second);
+    at_cycle = second.last_cycle + LINE_GAP;
+    fire_at(2'b01, at_cycle);
+    fire_at(2'b10, at_cycle + FIRE_SPACING);
+    wait_done(second);
+
+    phase("fires for bar 1 then bar 0, exactly T(fire) apart");
+    send_line(1, first);
+    send_line(0, second);
+    wait_complete(second);
+    at_cycle = second.last_cycle + LINE_GAP;
+    if (first.previous != null && first.previous.done_cycle + READOUT_GAP > at_cycle)
+      at_cycle = first.previous.done_cycle + READOUT_GAP;
+    fire_at(2'b10, at_cycle);
+    fire_at(2'b01, at_cycle + FIRE_SPACING);
+    wait_done(second);
+    expect_drops(0, 0, "fires T(fire) apart");
+
+    phase("an early fire, a second fire while it is held and one after its line");
+    send_line(0, first);
+    wait_beats(100);
+    pulse_fire(2'b01);
+    expect_register(ADDR_STATUS, 32'h0000_0818, 32'h0000_0808, "early fire");
+    pulse_fire(2'b01);
+    wait_done(first);
+    wait_cycles(50);
+    pulse_fire(2'b01);
+    wait_cycles(10);
+    expect_drops(2, 0, "second fires");
+    expect_register(ADDR_STATUS, 32'h0000_0C1F, 32'h0000_000A, "second fires");
+    clear_status();
+
+    phase("a fire held high for three cycles");
+    send_line(1, first);
+    wait_complete(first);
+    fire_at(2'b10, first.last_cycle + LINE_GAP);
+    #(0.1);
+    hd_fire = 2'b10;
+    repeat (2) @(posedge core_clk);
+    #(0.1);
+    hd_fire = 2'b00;
+    wait_done(first);
+    expect_drops(0, 2, "fire held high");
+    clear_status();
+
+    phase("counters and status cleared while fires are dropped every cycle");
+    #(0.1);
+    hd_fire = 2'b11;
+    fork
+      begin
+        write_register(ADDR_FIRE_DROP_COUNT, $urandom);
+        write_register(ADDR_STATUS, 32'h0000_0006);
+        read_register(ADDR_FIRE_DROP_COUNT, value);
+        read_register(ADDR_STATUS, value);
+      end
+      wait_cycles(40);
+    join
+    @(negedge core_clk);
+    hd_fire = 2'b00;
+    wait_cycles(10);
+    read_register(ADDR_FIRE_DROP_COUNT, value);
+    phase($sformatf("FIRE_DROP_COUNT reads %0d and %0d", value[15:0], value[31:16]));
+    clear_status();
+
+    phase("a fire for the wrong bar");
+    send_line(1, first);
+    wait_complete(first);
+    fire_at(2'b01, first.last_cycle + LINE_GAP);
+    wait_cycles(20);
+    fire_timely(2'b10, first);
+    wait_done(first);
+    expect_drops(1, 0, "wrong bar");
+    clear_status();
+
+    phase("both fire bits in one cycle, next line for bar 0 then for bar 1");
+    send_line(0, first);
+    send_line(1, second);
+    wait_complete(second);
+    fire_timely(2'b11, first);
+    wait_done(first);
+    fire_timely(2'b11, second);
+    wait_done(second);
+    expect_drops(1, 1, "both bits");
+    clear_status();
+
+    phase("a fire held for a line that turns out short");
+    queue_bad(0, 300, 299);
+    wait_beats(100);
+    pulse_fire(2'b01);
+    wait_raster_idle();
+    wait_cycles(20);
+    expect_drops(1, 0, "cancelled fire");
+    send_line(0, first);
+    wait_complete(first);
+    wait_cycles(400);
+    if (first.released) board.fail("the line after a cancelled fire was released without its own fire");
+    expect_register(ADDR_STATUS, 32'h0000_0800, 32'h0, "after the cancelled fire");
+    fire_timely(2'b01, first);
+    wait_done(first);
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "cancelled fire");
+
+    phase("both fire bits high for 65,540 cycles with no line, so that both counts saturate");
+    @(negedge core_clk);
+    hd_fire = 2'b11;
+    wait_cycles(65540);
+    @(negedge core_clk);
+    hd_fire = 2'b00;
+    wait_cycles(20);
+    expect_drops(16'hFFFF, 16'hFFFF, "saturated counts");
+    clear_status();
+    expect_drops(0, 0, "cleared counts");
+    auto_fire = 1;
+  endtask
+
+  // Read back every listed register
+  task automatic read_all_registers();
+    word_t value;
+    for (int a = 0; a < 5; a++) read_register(10'(a), value);
+    for (int a = 8; a < 11; a++) read_register(10'(a), value);
+    read_register(ADDR_WEB, value);
+    read_register(ADDR_WEB + 10'd1, value);
+    for (int b = 0; b < 2; b++) for (int h = 0; h < HEADS; h++) read_register(head_address(b, h), value);
+    for (int b = 0; b < 2; b++) for (int k = 0; k < SEAMS; k++) read_register(seam_address(b, k), value);
+  endtask
+
+  // Keep lines coming while the run works on registers
+  task automatic keep_lines(int count);
+    for (int i = 0; i < count; i++) begin
+      while (packets.size() > 1) @(posedge core_clk);
+      queue_line(i % 2, i % 4 == 1);
+    end
+  endtask
+
+  // Write tile rows until told to stop
+  bit tile_writes_on = 0;
+  task automatic tile_writes(int tile, int first_row, int rows);
+    int n;
+    n = 0;
+    while (tile_writes_on) begin
+      write_register(n % 2 == 0 ? ADDR_TILE_DATA_LO : ADDR_TILE_DATA_HI, $urandom);
+      write_register(ADDR_TILE_WRITE, word_t'((first_row + n % rows) % 256) | (word_t'(tile) << 8));
+      n++;
+    end
+  endtask
+
+  // Run registers: register and tile traffic during printing
+  task automatic run_registers();
+    bit [9:0] unmapped[$];
+    word_t value;
+    line_record line;
+    phase("load the mask tiles");
+    load_rows('{0, 1, 2, 3}, 0, 16);
+
+    phase("read every register after reset while lines print");
+    fork
+      keep_lines(3);
+    join_none
+    read_all_registers();
+    drain();
+
+    phase("write every register with random data and read it back during printing");
+    fork
+      keep_lines(4);
+    join_none
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_TILE_DATA_HI, $urandom);
+    for (int b = 0; b < 2; b++) begin
+      write_register(ADDR_WEB + 10'(b), $urandom);
+      for (int h = 0; h < HEADS; h++) write_register(head_address(b, h), $urandom);
+      for (int k = 0; k < SEAMS; k++)
+        write_register(seam_address(b, k), ($urandom & ~32'hFF00)
+                       | (word_t'(phase_for_row(b, random_pool_row(6))) << 8));
+    end
+    read_all_registers();
+    drain();
+
+    phase("unmapped addresses and read-only fields");
+    unmapped = '{10'h005, 10'h006, 10'h007, 10'h00B, 10'h00C, 10'h00F, 10'h012, 10'h020, 10'h03F, 10'h09F,
+                 10'h0BF, 10'h0C0, 10'h0FF, 10'h100, 10'h2A5, 10'h3FF};
+    foreach (unmapped[i]) write_register(unmapped[i], $urandom);
+    foreach (unmapped[i]) read_register(unmapped[i], value);
+    write_register(ADDR_ID, $urandom);
+    write_register(ADDR_TILE_WRITE, 32'h0000_0000);
+    write_register(ADDR_STATUS, 32'hFFFF_FFE0);
+    read_all_registers();
+
+    phase("configuration changed for every line");
+    for (int i = 0; i < 6; i++) begin
+      int bar;
+      bar = i % 2;
+      if (i >= 2) wait_sampled(bar);
+      configure_random(bar, 4, 4, 8);
+      queue_line(bar, i % 2);
+    end
+    drain();
+
+    phase("configuration writes racing the last beat of a line");
+    for (int i = 0; i < 6; i++) begin
+      int bar;
+      bar = i % 2;
+      wait_sampled(bar);
+      send_line(bar, line, 1);
+      wait_beats(LINE_BEATS - 24 + 4 * i);
+      case (i % 3)
+        0: write_web(bar, int'($urandom_range(4095)) - 2048);
+        1: write_head(bar, $urandom_range(31), int'($urandom_range(31)) - 16);
+        default: write_seam(bar, $urandom_range(30), random_pool_tile(), phase_for_row(bar, random_pool_row(4)) + 1);
+      endcase
+    end
+    drain();
+
+    phase("every seam on one tile");
+    wait_sampled(0);
+    value = phase_for_row(0, random_pool_row(4));
+    for (int k = 0; k < SEAMS; k++) write_seam(0, k, 2, value);
+    queue_line(0, 1);
+    wait_sampled(1);
+    for (int k = 0; k < SEAMS; k++) write_seam(1, k, 1, phase_for_row(1, random_pool_row(4)));
+    queue_line(1, 1);
+    drain();
+
+    for (int round = 0; round < 3; round++) begin
+      int first_row;
+      phase($sformatf("tile writes while the rows of a line are fetched, round %0d", round));
+      first_row = random_pool_row(6);
+      value = phase_for_row(0, first_row);
+      for (int k = 0; k < SEAMS; k++) write_seam(0, k, 3, (value + k % 4) % 256);
+      wait_port_idle();
+      fire_gate = 0;
+      send_line(0, line, 1);
+      wait_beats(300 + 60 * round);
+      tile_writes_on = 1;
+      fork
+        tile_writes(3, first_row + 1, 4);
+      join_none
+      wait_complete(line);
+      wait_cycles(150 * round);
+      fire_gate = 1;
+      wait_done(line);
+      wait_cycles(150);
+      tile_writes_on = 0;
+      wait_port_idle();
+      queue_line(0, 1);
+      drain();
+    end
+
+    phase("LINE_COUNT writes during printing");
+    wait_sampled(0);
+    wait_sampled(1);
+    write_line_count(3, 5);
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < SEAMS; k++) write_seam(b, k, k % 4, phase_for_row(b, 4 + k % 3));
+    expect_register(ADDR_LINE_COUNT, 32'hFFFF, 32'h0503, "LINE_COUNT written");
+    queue_line(0);
+    queue_line(1, 1);
+    wait_beats(LINE_BEATS + 485);
+    write_register(ADDR_LINE_COUNT, word_t'(expected_count[0] + 1) | (word_t'(expected_count[1] + 1) << 8));
+    expected_count[0] = expected_count[0] + 1;
+    expected_count[1] = expected_count[1] + 1;
+    read_register(ADDR_LINE_COUNT, value);
+    drain();
+    write_line_count(value[7:0], value[15:8]);
+    queue_line(0, 1);
+    queue_line(1);
+    drain();
+    expect_register(ADDR_LINE_COUNT, 32'hFFFF, word_t'(expected_count[0]) | (word_t'(expected_count[1]) << 8),
+                    "LINE_COUNT after lines");
+
+    phase("LINE_ERR_COUNT cleared while short lines arrive");
+    for (int i = 0; i < 12; i++) queue_bad(i % 2, 3 + i, 2 + i);
+    wait_beats(20);
+    write_register(ADDR_LINE_ERR_COUNT, $urandom);
+    read_register(ADDR_LINE_ERR_COUNT, value);
+    wait_raster_idle();
+    read_register(ADDR_LINE_ERR_COUNT, value);
+    phase($sformatf("LINE_ERR_COUNT reads %0d", value[15:0]));
+    write_register(ADDR_LINE_ERR_COUNT, $urandom);
+
+    phase("each counter cleared only by a write to its own address");
+    auto_fire = 0;
+    queue_bad(1, 100, 99);
+    wait_raster_idle();
+    pulse_fire(2'b01);
+    wait_cycles(4);
+    pulse_fire(2'b10);
+    wait_cycles(20);
+    write_register(ADDR_STATUS, 32'h0000_001F);
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_ID, $urandom);
+    write_register(10'h005, $urandom);
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "short line");
+    expect_drops(1, 1, "fires with no line");
+    write_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF);
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 0, "LINE_ERR_COUNT written");
+    expect_drops(1, 1, "LINE_ERR_COUNT written");
+    queue_bad(0, 50, 49);
+    wait_raster_idle();
+    wait_cycles(20);
+    write_register(ADDR_FIRE_DROP_COUNT, 32'h0);
+    expect_drops(0, 0, "FIRE_DROP_COUNT written");
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "FIRE_DROP_COUNT written");
+    expect_register(ADDR_STATUS, 32'h1F, 32'h1, "status after the counters were written");
+    write_register(ADDR_STATUS, 32'h1);
+    expect_register(ADDR_STATUS, 32'h1, 0, "cleared status");
+    auto_fire = 1;
+  endtask
+
+  // Start an access in the background and report when it ends
+  bit background_done = 0;
+  task automatic background_access(bit write, bit [9:0] address, word_t data);
+    word_t value;
+    background_done = 0;
+    fork
+      begin
+        if (write) write_register(address, data);
+        else read_register(address, value);
+        background_done = 1;
+      end
+    join_none
+    while (!reg_req) @(negedge reg_clk);
+  endtask
+
+  // Run resets: each reset alone and both in the middle of traffic
+  task automatic run_resets();
+    line_record line;
+    word_t value;
+    phase("load the mask tiles and configure both bars");
+    load_rows('{0}, 0, 16);
+    load_rows('{1, 2}, 0, 10);
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      randomize_heads(b);
+      repeat (6) write_seam(b, $urandom_range(30), 1 + $urandom_range(1), phase_for_row(b, random_pool_row(6)));
+    end
+    wait_port_idle();
+
+    phase("core reset in mid traffic, with a write held across it");
+    queue_line(0, 1);
+    send_line(1, line);
+    wait_beats(150);
+    background_access(1, ADDR_WEB + 10'd1, 32'h0000_0A5A);
+    master.resets_with_port = 0;
+    repeat (3) @(posedge reg_clk);
+    #(0.37 * reg_period_ns);
+    pulse_reset(1, 0, 150.0);
+    note_core_reset();
+    wait (background_done);
+    expect_register(ADDR_WEB + 10'd1, 32'hFFFF_FFFF, 32'h0000_0A5A, "write held across a core reset");
+    expect_register(ADDR_HEAD + 10'd3, 32'hFFFF_FFFF, 0, "registers after a core reset");
+    wait_raster_idle();
+    expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "line cut by the core reset");
+    queue_line(0, 1);
+    queue_line(1, 1);
+    drain();
+
+    phase("a read in the first reg_clk cycle after a core reset");
+    pulse_reset(1, 0, 90.0);
+    note_core_reset();
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "read right after a core reset");
+    pulse_reset(1, 0, 90.0);
+    write_register(ADDR_HEAD + 10'd7, 32'h0000_0015);
+    expect_register(ADDR_HEAD + 10'd7, 32'hFFFF_FFFF, 32'h15, "write right after a core reset");
+
+    phase("a read held across a core reset");
+    background_access(0, ADDR_HEAD + 10'd7, 0);
+    repeat (2) @(posedge reg_clk);
+    pulse_reset(1, 0, 120.0);
+    wait (background_done);
+
+    phase("a request raised during a core reset");
+    fork
+      pulse_reset(1, 0, 200.0);
+      begin
+        #(60.0);
+        write_register(ADDR_WEB, 32'h0000_0123);
+      end
+    join
+    expect_register(ADDR_WEB, 32'hFFFF_FFFF, 32'h123, "request raised during a core reset");
+    note_core_reset();
+    write_register(ADDR_HEAD + 10'd7, 32'h0000_0015);
+
+    phase("port reset in mid traffic, dropping a write");
+    master.resets_with_port = 1;
+    write_register(ADDR_WEB + 10'd1, 32'h0000_05A5);
+    for (int i = 0; i < 5; i++) queue_line(i % 2, i % 2);
+    wait_beats(700);
+    background_access(1, ADDR_WEB + 10'd1, 32'h0000_0A5A);
+    repeat (6) @(posedge reg_clk);
+    #(0.61 * reg_period_ns);
+    pulse_reset(0, 1, 100.0);
+    read_register(ADDR_WEB + 10'd1, value);
+    if (value != 32'h5A5 && value != 32'hA5A)
+      board.fail($sformatf("a write dropped by the port reset left WEB[1] at 0x%08h", value));
+    phase($sformatf("the dropped write left WEB[1] at 0x%03h", value));
+    expect_register(ADDR_WEB, 32'hFFFF_FFFF, 32'h123, "registers after a port reset");
+    expect_register(ADDR_HEAD + 10'd7, 32'hFFFF_FFFF, 32'h15, "registers after a port reset");
+
+    phase("port reset with the request held across it");
+    master.resets_with_port = 0;
+    background_access(1, head_address(1, 5), 32'h0000_000B);
+    repeat (4) @(posedge reg_clk);
+    pulse_reset(0, 1, 100.0);
+    wait (background_done);
+    master.resets_with_port = 1;
+    expect_register(head_address(1, 5), 32'hFFFF_FFFF, 32'h0B, "write held across a port reset");
+    drain(20000);
+
+    phase("both resets in mid traffic, dropping a write");
+    for (int i = 0; i < 3; i++) queue_line(i % 2, 1);
+    wait_beats(800);
+    background_access(1, seam_address(0, 4), 32'h0000_0301);
+    repeat (5) @(posedge reg_clk);
+    pulse_reset(1, 1, 120.0);
+    note_core_reset();
+    expect_register(seam_address(0, 4), 32'hFFFF_FFFF, 0, "write dropped by both resets");
+    wait_raster_idle();
+    expected_count[0] = completed_since_reset(0);
+    queue_line(0, 1);
+    drain();
+
+    phase("core reset while a line waits for its fire, then an early fire for the next line");
+    fire_gate = 0;
+    send_line(0, line, 1);
+    wait_complete(line);
+    wait_cycles(150);
+    pulse_reset(1, 0, 90.0);
+    note_core_reset();
+    fire_gate = 1;
+    auto_fire = 0;
+    send_line(0, line, 1);
+    wait_beats(100);
+    pulse_fire(2'b01);
+    wait_done(line);
+    auto_fire = 1;
+
+    phase("a tile write dropped by a port reset");
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_TILE_DATA_HI, $urandom);
+    value = phase_for_row(0, 5);
+    background_access(1, ADDR_TILE_WRITE, 32'h0000_0005);
+    repeat (7) @(posedge reg_clk);
+    pulse_reset(0, 1, 90.0);
+    for (int k = 0; k < SEAMS; k++) write_seam(0, k, 0, value);
+    queue_line(0, 1);
+    drain();
+
+    phase("a tile write dropped by both resets");
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_TILE_DATA_HI, $urandom);
+    background_access(1, ADDR_TILE_WRITE, 32'h0000_0106);
+    repeat (8) @(posedge reg_clk);
+    pulse_reset(1, 1, 90.0);
+    note_core_reset();
+    for (int k = 0; k < SEAMS; k++) write_seam(0, k, 1, phase_for_row(0, 6));
+    queue_line(0, 1);
+    drain();
+  endtask
+
+  // Keep the raster busy with lines until told to stop
+  bit traffic_on = 0;
+  task automatic traffic();
+    int n;
+    n = 0;
+    while (traffic_on) begin
+      if (packets.size() == 0 && core_rst_n) begin
+        queue_line(n % 2, n % 3 == 0);
+        n++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Run reset_min: resets of minimum length swept over a register transfer
+  task automatic run_reset_min();
+    string kinds[3];
+    realtime length_ns;
+    kinds = '{"core", "both", "port"};
+    length_ns = 4.0 * (reg_period_ns > core_period_ns ? reg_period_ns : core_period_ns);
+    phase("load the mask tiles");
+    load_rows('{0}, 0, 16);
+    load_rows('{1, 2}, 0, 8);
+
+    phase("random traffic lines_before the sweep");
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      randomize_heads(b);
+      repeat (4) write_seam(b, $urandom_range(30), 1 + $urandom_range(1), phase_for_row(b, random_pool_row(4)));
+    end
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    wait_cycles(300 + $urandom_range(900));
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 1; write >= 0; write--) begin
+        string access;
+        access = "read";
+        if (write) access = "write";
+        phase($sformatf("%s reset of %0.1f ns started in each reg_clk cycle of a %s", kinds[kind], length_ns,
+                        access));
+        for (int k = 0; k < 18; k++) begin
+          bit [9:0] target;
+          word_t value;
+          target = head_address(k % 2, k);
+          master.resets_with_port = kind != 0;
+          background_access(write, target, $urandom);
+          repeat (k) @(posedge reg_clk);
+          #(0.05 * $urandom_range(19) * reg_period_ns);
+          pulse_reset(kind != 2, kind != 0, length_ns);
+          if (kind != 2) note_core_reset();
+          if (kind == 0) wait (background_done);
+          expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "first read after a reset");
+          read_register(target, value);
+          wait (background_done);
+        end
+      end
+    end
+    phase($sformatf("port reset of %0.1f ns started in each reg_clk cycle of a tile write that meets row fetches",
+                    length_ns));
+    master.resets_with_port = 1;
+    for (int k = 0; k < 18; k++) begin
+      write_register(ADDR_TILE_DATA_LO, $urandom);
+      write_register(ADDR_TILE_DATA_HI, $urandom);
+      while (!(raster.busy && raster.beat_index >= LINE_BEATS - 3)) @(negedge reg_clk);
+      background_access(1, ADDR_TILE_WRITE, word_t'(k % 8) | (32'd1 << 8));
+      repeat (k) @(posedge reg_clk);
+      #(0.05 * $urandom_range(19) * reg_period_ns);
+      pulse_reset(0, 1, length_ns);
+      expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "first read after a reset");
+      wait (background_done);
+    end
+    traffic_on = 0;
+    drain(20000);
+  endtask
+
+  // Run mask_rows: per-bar line counts across the wrap
+  task automatic run_mask_rows();
+    int rows[$];
+    for (int r = 248; r < 256; r++) rows.push_back(r);
+    for (int r = 0; r < 10; r++) rows.push_back(r);
+    phase("load the mask tiles");
+    write_pool('{0, 1}, rows);
+    raster.gap_percent = 5;
+    phase("set the line counts near the wrap");
+    write_line_count(254, 251);
+    for (int b = 0; b < 2; b++) begin
+      write_web(b, int'($urandom_range(4095)) - 2048);
+      for (int k = 0; k < SEAMS; k++) write_seam(b, k, k % 2, $urandom_range(3));
+    end
+    expect_register(ADDR_LINE_COUNT, 32'hFFFF, 32'hFBFE, "line counts near the wrap");
+    for (int i = 0; i < 14; i++) begin
+      int bar;
+      bar = i % 2;
+      wait_sampled(bar);
+      repeat (6) write_seam(bar, $urandom_range(30), $urandom_range(1), $urandom_range(3));
+      if (i == 6) begin
+        phase("a short line does not advance the count");
+        queue_bad(bar, 200, 199);
+      end
+      if (i % 4 == 3) begin
+        word_t value;
+        read_register(ADDR_LINE_COUNT, value);
+        phase($sformatf("line counts %0d and %0d", value[7:0], value[15:8]));
+      end
+      queue_line(bar, i % 3 == 0);
+    end
+    drain();
+    expect_register(ADDR_LINE_COUNT, 32'hFFFF, word_t'((254 + 7) % 256) | (word_t'((251 + 7) % 256) << 8),
+                    "line counts after the wrap");
+  endtask
