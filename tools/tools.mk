@@ -59,6 +59,13 @@ define write_layout_netlist
 	$(LAYPNR) -no_init -exit $(2).tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 endef
 
+# Check session on a layout database
+# A session that stops early leaves its log without the last line, which the check then fails on.
+# $(1) script, $(2) log
+define layout_session
+	$(LAYPNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); echo "check session stopped, see $(2)"; }
+endef
+
 # Equivalence of a netlist with the RTL
 # The scan outputs leave both designs, scan_en is held low, and control_rule is off because the two
 # clocks are asynchronous: glitches and crossings are left to the crossings check of sign-off.
