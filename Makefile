@@ -48,6 +48,8 @@ help:
 	@echo "  views       GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "  equiv       the routed netlist proved equal to the RTL (equiv-synth: the synthesized one)"
 	@echo "  early       sign-off's constraint checks on the placed design"
+	@echo "  check-floorplan, check-flow   the placed and the routed layout against the plan"
+	@echo "  picture     a picture of the routed layout"
 	@echo "  bench       sign-off's design and testbench checks"
 	@echo "  signoff     the whole sign-off run"
 	@echo "  ci          what continuous integration runs"
@@ -120,6 +122,8 @@ $(STAMPS)/place.sha256: $(FLOOR_DB) FORCE
 $(PLACE_DB): $(STAMPS)/place.sha256
 	@echo "place: from $(FLOOR_DB)"
 	$(FLOW) do-place
+	$(FLOW) do-3_6_place_repair_timing
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(PLACE_DB)
 
 $(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
 	$(call write_stamp,$(PLACE_DB) $(SDC_FILES) $(FLOW_FILES),$(FLOW_SETTINGS))
@@ -227,6 +231,51 @@ bench:
 signoff: $(FINAL_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 
+# Layout checks
+CHECKS := $(BUILD)/check
+FLOW_LOGS := $(abspath $(BUILD)/flow)/logs/ihp-sg13g2/hsu/base
+FLOW_REPORTS := $(abspath $(BUILD)/flow)/reports/ihp-sg13g2/hsu/base
+
+.PHONY: check-floorplan check-flow
+check-floorplan: $(PLACE_DEF)
+	@echo "check-floorplan: $(PLACE_DEF)"
+	@mkdir -p $(CHECKS)
+	@HSU_DEF=$(abspath $(PLACE_DEF)) HSU_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -exit flow/check_floorplan.tcl > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
+		grep '^check:' $(CHECKS)/floorplan.log; \
+		if [ $$status -ne 0 ]; then echo "check-floorplan: failed, see $(CHECKS)/floorplan.log"; exit 1; fi
+
+check-flow: $(ROUTE_DB)
+	@echo "check-flow: $(ROUTE_DB)"
+	@mkdir -p $(CHECKS)
+	HSU_ROUTED_DB=$(ROUTE_DB) HSU_SRAM_VIEWS=$(abspath $(BUILD)/flow)/sram_views FLOW_HOME=$(FLOW_HOME) \
+		$(call layout_session,flow/flow_checks.tcl,$(CHECKS)/flow.log)
+	python3 flow/check_flow.py --session-log $(CHECKS)/flow.log --route-log $(FLOW_LOGS)/5_2_route.log \
+		--drc-report $(FLOW_REPORTS)/5_route_drc.rpt --pending signoff/pending
+
+# Picture of the routed layout
+LAYOUT_PICTURE := $(BUILD)/layout.png
+
+.PHONY: picture
+picture: $(FINAL_DEF)
+	@echo "picture: $(LAYOUT_PICTURE)"
+	@QT_QPA_PLATFORM=offscreen HSU_DEF=$(abspath $(FINAL_DEF)) HSU_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/picture.log; exit 1; }
+
 # Continuous integration
 .PHONY: ci
-ci: bench early equiv
+ci:
+	@echo "ci: 1 of 6, design and bench checks"
+	@$(MAKE) --no-print-directory bench
+	@echo "ci: 2 of 6, layout flow through detailed routing"
+	@$(MAKE) --no-print-directory route
+	@echo "ci: 3 of 6, routed layout check"
+	@$(MAKE) --no-print-directory check-flow
+	@echo "ci: 4 of 6, sign-off constraint checks on the placed design"
+	@$(MAKE) --no-print-directory early
+	@echo "ci: 5 of 6, floorplan check"
+	@$(MAKE) --no-print-directory check-floorplan
+	@echo "ci: 6 of 6, equivalence of the routed netlist with the RTL"
+	@$(MAKE) --no-print-directory equiv
+	@echo "ci: all passed"

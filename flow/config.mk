@@ -37,6 +37,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/channels.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
@@ -57,9 +58,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, and CTS_ARGS replaces the flow's own cluster
+# settings, so every option is given here. The memory clock pins keep the advance that the SDC gives
+# them before the tree, built as skew. Timing is repaired once the constraints are read again
+# behind the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -latency_as_skew
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
 # Repair margins
 # Setup is repaired with the 0.26 ns between the base and the raised clock period, so that the
 # raised-clock rounds touch few cells. Hold into the memories needs 0.1 ns.
 export SETUP_SLACK_MARGIN = 0.26
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Routing and fill
+# Fill without decap cells, which break the kit's Metal1 spacing rule beside some cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

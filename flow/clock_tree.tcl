@@ -1,0 +1,18 @@
+# After the clock tree
+
+# Constraints again behind the tree
+# With the tree built, the port budgets count from the mean clock arrival at the registers, and the
+# memory clock pins lose the ideal advance that placement was timed with.
+set ::clock_tree_built 1
+source $::env(HSU_SDC_DIR)/layout.sdc
+
+# Memory clock advance
+# Report how far the memory clock pins lead the mean register leaf at each corner.
+source [file join [file dirname [info script]] clock_advance.tcl]
+hsu_report_clock_advance
+
+# Setup and hold at both corners, then legal places
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+hsu_report_clock_advance

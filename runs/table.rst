@@ -1,0 +1,82 @@
+Layout runs
+===========
+
+Slacks are the worst at the slow corner, and hold also at the fast corner.
+Cell area counts the standard cells besides the memories, without fill.
+Placement figures have ideal clocks, and global route figures estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow (tracks)
+     - DRC count
+     - Cell area (mm2)
+   * - Start
+     - 1c5aed8
+     - placement
+     - -0.94
+     - -612
+     -
+     - 260
+     -
+     - 2.04
+   * - R02
+     - 1c5aed8 with the test controls cut and the memory advance
+     - placement
+     - +0.41
+     - 0
+     -
+     - 223
+     -
+     - 2.02
+   * - R03
+     - R02 with the channels open
+     - placement
+     - +0.34
+     - 0
+     -
+     - 19,180
+     -
+     - 2.00
+   * - R04
+     - R02 with the channel cells placed by hand
+     - placement
+     - +0.49
+     - 0
+     -
+     - 37
+     -
+     - 1.99
+   * - R05
+     - R04 with a 150 um corridor, then with fixed launch registers
+     - placement
+     - +0.67, +0.32
+     - 0, 0
+     -
+     - 54, 51
+     -
+     - 2.00, 1.99
+   * - R06
+     - R04 with 40% density along the column
+     - final
+     - +0.16
+     - 0
+     - +0.016, fast +0.047
+     - 20
+     - 0
+     - 2.07
+   * - R07
+     - R06 in the main build
+     - final
+     - +0.11
+     - 0
+     - +0.146, fast +0.057
+     - 30
+     - 0
+     - 2.08
