@@ -121,6 +121,12 @@ module hsu_tb;
 
   // Start the clocks
   // Run reg_clk 0.4% slow of 20 ns so that its phase against core_clk drifts through every value.
+  // Each clock toggles in an always block of its own, since a forked clock
+  // loop stops the simulator's build when it records activity.
+  real core_start_ns;
+  real reg_start_ns;
+  bit clocks_set = 0;
+
   initial begin
     core_period_ns = 6.6667;
     reg_period_ns = 20.08;
@@ -128,14 +134,25 @@ module hsu_tb;
     void'($value$plusargs("reg_period_ns=%f", reg_period_ns));
     core_clk = 1'b0;
     reg_clk = 1'b0;
-    #(1.0 + 0.001 * $urandom_range(999));
-    fork
-      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
-      begin
-        #(0.01 * $urandom_range(1999));
-        forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
-      end
-    join_none
+    core_start_ns = 1.0 + 0.001 * $urandom_range(999);
+    reg_start_ns = core_start_ns + 0.01 * $urandom_range(1999);
+    clocks_set = 1;
+  end
+
+  always begin
+    wait (clocks_set);
+    if ($realtime < core_start_ns) begin
+      #(core_start_ns - $realtime);
+    end
+    #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always begin
+    wait (clocks_set);
+    if ($realtime < reg_start_ns) begin
+      #(reg_start_ns - $realtime);
+    end
+    #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
   end
 
   // Sample the core-domain ports, heads before raster before fires
