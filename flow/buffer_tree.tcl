@@ -56,7 +56,7 @@ proc hsu_buffer_tree {block root sinks prefix} {
     foreach group $groups {
       set name "${prefix}_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set sum_x 0.0
       set sum_y 0.0
       foreach point $group {
@@ -88,7 +88,7 @@ proc hsu_buffer_tree {block root sinks prefix} {
   if {abs($x - $root_x) + abs($y - $root_y) > 200.0} {
     set name "${prefix}_trunk"
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $top disconnect
     $top connect $net
     $buffer setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
