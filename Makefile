@@ -49,8 +49,9 @@ help:
 	@echo "  equiv       the routed netlist proved equal to the RTL (equiv-synth: the synthesized one)"
 	@echo "  early       sign-off's constraint checks on the placed design"
 	@echo "  check-floorplan, check-flow   the placed and the routed layout against the plan"
-	@echo "  picture     a picture of the routed layout"
-	@echo "  bench       sign-off's design and testbench checks"
+	@echo "  picture     a picture of the routed layout (doc-picture: its copy in doc/)"
+	@echo "  bench       sign-off's design, testbench, coverage and mutant checks"
+	@echo "  check-own   the project's own checks: scan, four-state, idle power, TopMetal2, clocks"
 	@echo "  signoff     the whole sign-off run"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
@@ -226,10 +227,13 @@ early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 signoff: $(FINAL_DEF)
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_STAGE=final || status=1; \
+	exit $$status
 
 # Layout checks
 CHECKS := $(BUILD)/check
@@ -263,6 +267,11 @@ picture: $(FINAL_DEF)
 		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/picture.log; exit 1; }
 
+# Small copy of the picture for the README, in 64 colours
+.PHONY: doc-picture
+doc-picture: picture
+	convert $(LAYOUT_PICTURE) -resize 520x -strip -colors 64 doc/layout.png
+
 # Continuous integration
 .PHONY: ci
 ci:
@@ -279,3 +288,6 @@ ci:
 	@echo "ci: 6 of 6, equivalence of the routed netlist with the RTL"
 	@$(MAKE) --no-print-directory equiv
 	@echo "ci: all passed"
+
+# Own checks of the layout
+include scripts/checks.mk
