@@ -46,7 +46,9 @@ module xbar_select #(
   logic                  load;
   logic [ENTRY_BITS-1:0] write_pointer;
   logic [WORD_BITS-1:0]  selected;
-  logic [WORD_BITS-1:0]  buffer [DEPTH];
+  // The word slots are a packed vector, not an array, since each slot has a
+  // clock of its own and an array with four write clocks is no memory.
+  logic [DEPTH-1:0][WORD_BITS-1:0] buffer;
 
   assign lane_class = rank[1:0];
   assign lane_slot = rank[4:2];
