@@ -98,7 +98,9 @@ def main():
     route_log = read_text(arguments.route_log, "detailed routing log", failures)
     if report is not None and route_log is not None:
         reported = len(re.findall(r"^\s*violation type:", report, re.M))
-        passes = re.findall(r"Completing 100% with (\d+) violations", route_log)
+        # The router's last count, from its passes or from its closing tally
+        passes = re.findall(r"Completing 100% with (\d+) violations|Number of violations = (\d+)", route_log)
+        passes = [first or second for first, second in passes]
         if not passes:
             failures.append("the detailed routing log tells no final violation count")
         else:

@@ -11,6 +11,9 @@ source $::env(HSU_SDC_DIR)/layout.sdc
 source [file join [file dirname [info script]] clock_advance.tcl]
 hsu_report_clock_advance
 
+# Wire estimates from the extraction rules
+source [file join [file dirname [info script]] extraction_rules.tcl]
+
 # Setup and hold at both corners, then legal places
 repair_timing_helper
 detailed_placement

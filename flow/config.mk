@@ -74,6 +74,14 @@ export SETUP_SLACK_MARGIN = 0.26
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
+# The same margins for the repair after routing, whose step drops the flow's own names
+export HSU_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export HSU_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Wire estimates and the last repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/extraction_rules.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
+
 # Routing and fill
 # Fill without decap cells, which break the kit's Metal1 spacing rule beside some cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -16,8 +16,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal2} -starts_with 
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 60.0 -offset 15.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 60.0 -offset 15.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Rail vias
+# Give each stack from a rail up to a TopMetal1 strap one cut across instead of seven. The full
+# stacks took six of the fifteen Metal2 and Metal4 tracks of every gcell under a strap, and that
+# overflowed global routing along the column's east edge. A rail crossing carries some ten
+# microamperes, and the drop stayed under 1.5% on each rail.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # Memory grids
 # Cross each memory's Metal4 supply pins with six Metal5 bars, joined to TopMetal1 above. A bar

@@ -80,3 +80,42 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 30
      - 0
      - 2.08
+   * - R08
+     - R07 with two-cut rail vias, raster registers at their mouths and the
+       extraction rules in the estimates
+     - final
+     - +0.64
+     - 0
+     - +0.078 at either corner
+     - 24
+     - 0
+     - 2.07
+   * - R09
+     - R08 with the raster registers in the lane corridors, two cuts, then
+       one cut
+     - final
+     - +0.48, +0.00
+     - 0, 0
+     - +0.074, +0.068 at either corner
+     - 22, 13
+     - 0, 0
+     - 2.07, 2.07
+   * - R10
+     - R09 with one cut and the raster registers locked
+     - final
+     - +0.49
+     - 0
+     - +0.051 at either corner
+     - 42
+     - 0
+     - 2.07
+   * - R11
+     - R09 with one cut, the raster registers on legal rows and the repair
+       after routing
+     - final
+     - +0.70
+     - 0
+     - +0.132, fast +0.068
+     - 22
+     - 0
+     - 2.07

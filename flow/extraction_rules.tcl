@@ -1,0 +1,6 @@
+# Wire estimates from the extraction rules
+
+# Read the kit's extraction rules, so that the estimates of the repairs behind the tree and at global
+# route foretell the extracted wires. With the layer values of the kit alone, global route read setup
+# 0.36 ns better than the rules did, and the routed layout lost that margin after extraction.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
