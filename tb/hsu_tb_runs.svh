@@ -221,7 +221,41 @@
       offsets_line(i % 2, int'($urandom_range(4095)) - 2048, offsets, i % 3 != 0, "random web and head offsets");
     end
     drain();
+
+    phase("restart the line counts for head starts at and beside multiples of 32 nozzles");
+    write_line_count(0, 0);
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < SEAMS; k++) write_seam(b, k, random_pool_tile(), phase_for_row(b, random_pool_row(10)));
+    foreach (offsets[h]) offsets[h] = (h % 8 < 4) ? 2 : 0;
+    offsets_line(0, 30 + 32 * (int'($urandom_range(127)) - 64), offsets, 1,
+                 "web 30 modulo 32, heads h mod 8 below 4 at +2 and the rest at 0");
+    foreach (offsets[h]) offsets[h] = (h % 8 < 4) ? -2 : 0;
+    offsets_line(1, 2 + 32 * (int'($urandom_range(127)) - 64), offsets, 1,
+                 "web 2 modulo 32, heads h mod 8 below 4 at -2 and the rest at 0");
+    for (int i = 0; i < 4; i++) begin
+      int fraction;
+      fraction = $urandom_range(31);
+      foreach (offsets[h]) offsets[h] = offset_near_multiple(fraction);
+      offsets_line(i % 2, fraction + 32 * (int'($urandom_range(127)) - 64), offsets, 1,
+                   $sformatf("web %0d modulo 32, every head start within one nozzle of a multiple of 32", fraction));
+    end
+    foreach (offsets[h]) offsets[h] = $urandom_range(3);
+    for (int k = 0; k < SEAMS; k++) write_seam(0, k, random_pool_tile(), phase_for_row(0, random_pool_row(4)));
+    offsets_line(0, int'($urandom_range(4095)) - 2048, offsets, 1,
+                 "every head between 0 and +3, new rows on every seam");
+    drain();
   endtask
+
+  // Head offset that puts a head start within one nozzle of a multiple of 32, for a web of that fraction
+  function automatic int offset_near_multiple(int fraction);
+    int choices[$];
+    for (int offset = -16; offset <= 15; offset++) begin
+      int sum;
+      sum = fraction + offset;
+      if ((sum >= -1 && sum <= 1) || (sum >= 31 && sum <= 33)) choices.push_back(offset);
+    end
+    return choices[$urandom_range(choices.size() - 1)];
+  endfunction
 
   // Run backpressure: random hd_ready and long stalls on one lane
   task automatic run_backpressure();
@@ -912,6 +946,40 @@
     end
     traffic_on = 0;
     drain(20000);
+
+    phase($sformatf("port reset of %0.1f ns in a tile write started in each reg_clk cycle after a line's last beat",
+                    length_ns));
+    master.resets_with_port = 1;
+
+    // Put every seam of bar 0 on tile 1, so that the row fetches of each line hold back a tile write to it
+    for (int k = 0; k < SEAMS; k++) write_seam(0, k, 1, 0);
+
+    // Start the tile writes over the 64 cycles from a line's last beat to its fire, where its rows are fetched
+    for (int j = 0; j < 21; j++) begin
+      line_record line;
+      bit [9:0] target;
+      word_t value;
+      write_line_count(0, 0);
+      write_register(ADDR_TILE_DATA_LO, $urandom);
+      write_register(ADDR_TILE_DATA_HI, $urandom);
+      send_line(0, line, 1);
+      wait_complete(line);
+      repeat (j) @(posedge reg_clk);
+      background_access(1, ADDR_TILE_WRITE, word_t'(1 + j % 7) | (32'd1 << 8));
+
+      // Reset the port one to three reg_clk cycles into the tile write
+      repeat (1 + j % 3) @(posedge reg_clk);
+      #(0.05 * $urandom_range(19) * reg_period_ns);
+      pulse_reset(0, 1, length_ns);
+
+      // Write and read back a register in the first reg_clk cycle after the reset
+      target = head_address(1, j);
+      value = (board.registers.config_field[target].current_max() + 1 + $urandom_range(30)) & HEAD_MASK;
+      write_register(target, value);
+      expect_register(target, 32'hFFFF_FFFF, value, "write in the first reg_clk cycle after a port reset");
+      wait (background_done);
+      drain();
+    end
   endtask
 
   // Run mask_rows: per-bar line counts across the wrap
