@@ -776,8 +776,33 @@ column and the strip then leave about 0.8 mm of width for the lanes, and
 each lane gets a band about 100 um tall, level with its stretch of the east
 edge. At the full budget the core is about 2.13 mm by 3.20 mm.
 
-The lane width stays at 32 (see Lane width). The outline's figures are
-recorded at RTL freeze.
+The lane width stays at 32 (see Lane width).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4957dd7. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, recorded
+in ``runs/``. The outline is frozen with it, and the floorplan step now
+takes these figures instead of sizing the core from the netlist.
+
+==================================  ========================================
+Figure                              Value
+==================================  ========================================
+Die                                 2116.32 x 3175.20 um, 6.7197 mm2
+Height over width                   1.5003
+Core                                2106.72 x 3160.08 um, 6.6574 mm2
+Core margins                        4.80 um east and west, 7.56 um north
+                                    and south (two rows)
+Cells with scan flops               1,862,886 um2 (85,567 cells, 19,167
+                                    flops counted as scan flops)
+Memories                            1,863,611 um2 (20)
+Starting utilization                55.98%
+==================================  ========================================
+
+The cell area is that of the synthesized netlist of the frozen RTL, with
+every flop counted at the area of the scan flop that replaces it after the
+floorplan, as the floorplan step computes it.
 
 Raised clock
 ------------

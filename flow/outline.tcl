@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
 }
 
 # Core for 56 percent utilization
+# The outline was frozen with the RTL at the figures below, which the first
+# netlist after the freeze filled to 55.98%. Set HSU_OUTLINE=fit to size the
+# outline from the netlist again.
 set utilization 0.56
 set core_target [expr {($cell_area + $memory_area) / $utilization}]
+set frozen_outline [expr {![info exists ::env(HSU_OUTLINE)] || $::env(HSU_OUTLINE) ne "fit"}]
 
 # Margins of about 5 um
 # The rows must start a whole number of rows above the die edge.
@@ -48,6 +52,16 @@ set die_width_target [expr {$die_height / $aspect}]
 set core_width [expr {round(($die_width_target - 2 * $margin) / $site_width) * $site_width}]
 set margin_x [expr {round(($die_width_target - $core_width) / 2 / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+
+# Take the frozen outline
+if {$frozen_outline} {
+  set die_width 2116.32
+  set die_height 3175.20
+  set core_width 2106.72
+  set core_height 3160.08
+  set margin_x 4.80
+  set margin_y 7.56
+}
 set die_area [expr {$die_width * $die_height / 1e6}]
 set core_area [expr {$core_width * $core_height}]
 
