@@ -19,6 +19,13 @@ KIT_MEMORIES := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SLOW_LIBRARIES := $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
+# Libraries of the other corners
+# The kit has the memory's fast view only at -55 C, so the fast corner pairs it with the cells at -40 C.
+TYP_LIBRARIES := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+FAST_LIBRARIES := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
 # Synthesis
 # $(1) output folder
 define synthesize
@@ -64,6 +71,15 @@ endef
 # $(1) script, $(2) log
 define layout_session
 	$(LAYPNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 || { tail -n 20 $(2); echo "check session stopped, see $(2)"; }
+endef
+
+# View session on a layout database
+# A session passes only if it exits cleanly and its log holds the script's last message.
+# $(1) script, $(2) log, $(3) last message, $(4) settings in the environment
+define view_session
+	$(4) $(LAYPNR) -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+		|| { tail -n 20 $(2); echo "views: session stopped, see $(2)"; exit 1; }
+	grep -q '^$(3)$$' $(2) || { tail -n 20 $(2); echo "views: session ended early, see $(2)"; exit 1; }
 endef
 
 # Equivalence of a netlist with the RTL
