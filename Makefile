@@ -159,27 +159,80 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF)
 
 # Hand-off views
-# Each corner's timing view is written in a session of its own, since a session with several corners
-# loaded gives the fast view the slow corner's clock-to-output times.
+# The views are written from the routed database and GDS that the final stage left, and never run the
+# layout again. Each corner's timing view is written in a session of its own, since a session with
+# several corners loaded gives the fast view the slow corner's clock-to-output times.
 VIEWS := $(BUILD)/views
+VIEW_LOGS := $(VIEWS)/logs
 VIEW_CORNERS := slow typ fast
+VIEW_LIBRARIES_slow = $(SLOW_LIBRARIES)
+VIEW_LIBRARIES_typ = $(TYP_LIBRARIES)
+VIEW_LIBRARIES_fast = $(FAST_LIBRARIES)
+VIEW_SCRIPTS := flow/views_layout.tcl flow/views_timing.tcl flow/scale_spef.py
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+TECHNOLOGY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+VIEW_FILES := hsu.gds hsu.lef hsu.v $(foreach corner,$(VIEW_CORNERS),hsu_$(corner).lib hsu_$(corner).spef) \
+	func.sdc scan_shift.sdc hsu.sdc
 
-$(STAMPS)/views.sha256: $(FINAL_DEF) FORCE
-	$(call write_stamp,$(FINAL_DB) $(FINAL_GDS) $(SDC_FILES),)
+# Scale factors of the nominal extraction
+# The kit's extraction rules are nominal only, and the router cannot scale an extraction. Write the slow
+# corner's parasitics as the nominal ones with every capacitance times 1.12, and the fast corner's with
+# every capacitance times 0.88, as sign-off does. Resistances stay nominal at all three corners.
+VIEW_RC_slow := 1.12
+VIEW_RC_fast := 0.88
 
-$(VIEWS)/hsu.lef: $(STAMPS)/views.sha256
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(foreach corner,$(VIEW_CORNERS),$(FLOW) do-generate_abstract CORNERS=$(corner) && \
-		cp $(FLOW_RESULTS)/hsu_$(corner).lib $(VIEWS)/hsu_$(corner).lib &&) true
-	cp $(FINAL_GDS) $(FLOW_RESULTS)/6_final.v $(VIEWS)/
+$(VIEW_LOGS)/views.sha256: FORCE
+	@test -s $(FINAL_DB) && test -s $(FINAL_GDS) \
+		|| { echo "views: no routed layout in $(BUILD), run make final first"; exit 1; }
+	$(call write_stamp,$(FINAL_DB) $(FINAL_GDS) $(SDC_FILES) $(VIEW_SCRIPTS) $(EXTRACTION_RULES) $(TECHNOLOGY_LEF) \
+		$(SLOW_LIBRARIES) $(TYP_LIBRARIES) $(FAST_LIBRARIES),)
+
+$(VIEW_LOGS)/layout.done: $(VIEW_LOGS)/views.sha256
+	@echo "views: from $(FINAL_DB)"
+	rm -f $@ $(VIEWS)/views.txt $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_LOGS)/*.log
+	rm -rf $(VIEW_LOGS)/sdc
+
+	@echo "views: abstract, netlist and nominal parasitics"
+	$(call view_session,flow/views_layout.tcl,$(VIEW_LOGS)/layout.log,views: layout views written,\
+		HSU_VIEWS_DB=$(FINAL_DB) HSU_VIEWS_DIR=$(abspath $(VIEWS)) HSU_VIEWS_RULES=$(EXTRACTION_RULES) \
+		HSU_VIEWS_TECH_LEF=$(TECHNOLOGY_LEF))
+
+	@echo "views: capacitances scaled for the slow and fast corners"
+	python3 flow/scale_spef.py --factor $(VIEW_RC_slow) $(VIEWS)/hsu_typ.spef $(VIEWS)/hsu_slow.spef
+	python3 flow/scale_spef.py --factor $(VIEW_RC_fast) $(VIEWS)/hsu_typ.spef $(VIEWS)/hsu_fast.spef
+
+	@echo "views: constraints without the input drivers"
+	mkdir -p $(VIEW_LOGS)/sdc
+	grep -v '^set_driving_cell' sdc/hsu.sdc > $(VIEW_LOGS)/sdc/hsu.sdc
+	! grep -q 'set_driving_cell' $(VIEW_LOGS)/sdc/hsu.sdc
+	! cmp -s sdc/hsu.sdc $(VIEW_LOGS)/sdc/hsu.sdc
+	touch $@
+
+# Timing view of one corner, from the functional mode
+$(VIEWS)/hsu_%.lib: $(VIEW_LOGS)/layout.done
+	@echo "views: timing view of the $* corner"
+	$(call view_session,flow/views_timing.tcl,$(VIEW_LOGS)/$*.log,views: timing view of $* written,\
+		HSU_SDC_DIR=$(abspath $(VIEW_LOGS)/sdc) HSU_VIEWS_DB=$(FINAL_DB) HSU_VIEWS_CORNER=$* \
+		HSU_VIEWS_LIBRARIES="$(VIEW_LIBRARIES_$*)" HSU_VIEWS_SPEF=$(abspath $(VIEWS)/hsu_$*.spef) \
+		HSU_VIEWS_SDC=$(abspath sdc/func.sdc) HSU_VIEWS_MODEL=$(abspath $@))
+
+$(VIEWS)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hsu_$(corner).lib)
+	cp $(FINAL_GDS) $(VIEWS)/hsu.gds
 	cp sdc/func.sdc sdc/scan_shift.sdc sdc/hsu.sdc $(VIEWS)/
-	cp $(FLOW_RESULTS)/hsu.lef $@
+	cd $(VIEWS) && ls -l $(VIEW_FILES) > views.txt
 
+# Check every view on each call
+# Look at the files each time rather than trust the list, so that a view removed since the last run fails
+# the target and the next call writes them all again.
 .PHONY: views
-views: $(VIEWS)/hsu.lef
-	@echo "views: parasitics for each corner are not extracted yet"
-	@exit 1
+views: $(VIEWS)/views.txt
+	@missing=0; \
+	for file in $(VIEW_FILES); do \
+		if [ ! -s $(VIEWS)/$$file ]; then echo "views: $(VIEWS)/$$file is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then rm -f $< $(VIEW_LOGS)/layout.done; exit 1; fi
+	@echo "views: written into $(VIEWS)"
+	@cd $(VIEWS) && for file in $(VIEW_FILES); do printf '  %-18s %12s bytes\n' $$file $$(stat -c %s $$file); done
 
 # Equivalence
 EQUIV := $(BUILD)/equiv

@@ -105,27 +105,70 @@ nothing across it and place nothing inside its outline.
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database into
-``build/hsu/views/``.
+``make views`` writes the views into ``build/hsu/views/`` from the routed
+database and the GDS that ``make final`` left there. It does not run the
+layout again, and it stops with a message when there is no routed layout. It
+takes about a minute. It exits with 0 only when every file of the table below
+exists and is not empty, and it then lists them with their sizes.
 
-=================================  =============================================================
-File                               Contents
-=================================  =============================================================
-``hsu.gds``                        Layout, with the cells and memories merged in
-``hsu.lef``                        Outline, pins and obstructions
-``hsu_slow.lib``, ``hsu_typ.lib``  Timing views, one for each corner, each written in a session
-``hsu_fast.lib``                   of its own
-``6_final.v``                      Netlist of the routed design, scan chains included
-``func.sdc``, ``scan_shift.sdc``,  Constraints of each mode, with the common part in ``hsu.sdc``
-``hsu.sdc``
-=================================  =============================================================
+======================================  ============================================================  ==========
+File                                    Contents                                                      Size
+======================================  ============================================================  ==========
+``hsu.gds``                             Layout, with the cells and memories merged in                 156.4 MB
+``hsu.lef``                             Outline and pins, with every layer that the block uses        0.56 MB
+                                        blocked over the whole outline
+``hsu.v``                               Netlist of the routed design, scan chains included, without   17.0 MB
+                                        the fill cells
+``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.0 MB
+``hsu_fast.lib``                                                                                      each
+``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 215 MB
+``hsu_fast.spef``                                                                                     each
+``func.sdc``, ``scan_shift.sdc``,       Constraints of each mode, with the common part in             5 kB
+``hsu.sdc``                             ``hsu.sdc``                                                   together
+======================================  ============================================================  ==========
 
-The constraint files take their port budgets from the SDC procedures of the
-sign-off installation, so read them where that is installed, or put in the
-budgets of the table above. The parasitics of each corner (SPEF) are not
-extracted yet, and until they are, ``make views`` stops with a message after
-writing the files above.
-Check the sign-off status in the README before you use the views.
+The views now in ``build/hsu/views/`` were made from the routed layout of
+commit fa8f82c, which is the layout that sign-off run S01 judged. That layout
+predates the RTL freeze at 4957dd7 and the repair after routing of run R11,
+and its slow view gives core_clk a minimum period of 7.10 ns, so it does not
+meet 150 MHz. Run ``make final`` and ``make views`` again before you use
+them, and check the sign-off status in the README.
+
+======  ======================  ======================  ==================
+Corner  Cells                   Memories                Parasitics
+======  ======================  ======================  ==================
+slow    slow_1p08V_125C         slow_1p08V_125C         capacitance x 1.12
+typ     typ_1p20V_25C           typ_1p20V_25C           nominal
+fast    fast_1p32V_m40C         fast_1p32V_m55C         capacitance x 0.88
+======  ======================  ======================  ==================
+
+The kit has no fast memory view at -40 C, so the fast view pairs the cells
+at -40 C with the memories at -55 C.
+
+The kit's extraction rules are nominal only, so only ``hsu_typ.spef`` is an
+extraction of its own. It takes each via's resistance from the kit's
+technology LEF, since the layout flow keeps a tenth of that value in the
+database for its estimates. ``hsu_slow.spef`` is that extraction with every
+capacitance multiplied by 1.12, for the maximum RC, and ``hsu_fast.spef``
+with every capacitance multiplied by 0.88, for the minimum RC, as sign-off
+scales its own. The resistances are the nominal ones at all three corners.
+
+Each timing view is written in a session that has only its corner's
+libraries and parasitics loaded, since with several corners loaded the fast
+view gets the slow clock-to-output times. The session reads ``func.sdc``
+with a copy of ``hsu.sdc`` that has no ``set_driving_cell``, because the
+model would otherwise count the input driver into every arc, and it sets
+the clocks' source latency to 0. The views hold the functional
+mode. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs,
+while the scan ports keep theirs at the functional clock. The model writer
+leaves out path exceptions that name ``-through`` or ``-to``, so the
+crossing bounds of ``hsu.sdc`` do not reach the views, which may then be
+tighter than the block.
+
+The constraint files are copies of the block's own. They take their port
+budgets from the SDC procedures of the sign-off installation, for they
+source its ``sdc.tcl`` (``/opt/signoff/sdc.tcl``). Read them where that is
+installed, or put in the budgets of the table above.
 
 The LEF carries no antenna figures for the pins. Put an antenna diode
 (sg13g2_antennanp) next to every gate that a block output drives and next to
