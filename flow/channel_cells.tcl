@@ -104,3 +104,40 @@ dict for {inst owning} $owner {
 }
 puts "channels: placed $placed cells of the pairs in their channels, $shared shared cells left free"
 
+# Ties of the channel cells
+# Place each tie cell whose loads all stand in the channels beside its loads and fix it too. Left
+# free, the ties stood at the mouths, and once the repair let one tie serve its neighbours' loads,
+# each drove up to eight flops across a channel's exit.
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load getPlacementStatus] ne "FIRM" || [[$load getMaster] isBlock]} {
+      set xs {}
+      break
+    }
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [lindex $ys 0]
+  $inst setPlacementStatus FIRM
+  incr ties
+}
+puts "channels: placed $ties ties beside their channel loads"
+

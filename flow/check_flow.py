@@ -66,7 +66,8 @@ def main():
 
     # Counts that must be zero
     for name, label in [("untimed", "endpoints or inputs without timing"), ("illegal_macros", "illegal macros"),
-                        ("open_supplies", "supply pins off their nets"), ("unrouted", "signal nets without wires")]:
+                        ("open_supplies", "supply pins off their nets"), ("unrouted", "signal nets without wires"),
+                        ("unbuffered_ports", "ports not behind a buffer")]:
         values = figures.get(name)
         if not values or not re.match(r"^\d+", values[0]):
             failures.append(f"no figure for {label}")

@@ -14,8 +14,19 @@ hsu_report_clock_advance
 # Wire estimates from the extraction rules
 source [file join [file dirname [info script]] extraction_rules.tcl]
 
-# Setup and hold at both corners, then legal places
+# Setup and hold at both corners
 repair_timing_helper
+
+# Repeaters out of the channels
+source [file join [file dirname [info script]] memories.tcl]
+source [file join [file dirname [info script]] channel_exits.tcl]
+hsu_clear_channels
+
+# Raster runs spread east
+source [file join [file dirname [info script]] raster_runs.tcl]
+hsu_spread_raster_runs
+
+# Legal places
 detailed_placement
 check_placement -verbose
 hsu_report_clock_advance

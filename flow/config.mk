@@ -54,6 +54,7 @@ export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_placement.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placement.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/before_detail_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
@@ -78,8 +79,8 @@ export TNS_END_PERCENT = 100
 export HSU_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export HSU_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
-# Wire estimates and the last repair
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/extraction_rules.tcl
+# Wire estimates, port buffers and the last repair
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/before_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
 
 # Routing and fill

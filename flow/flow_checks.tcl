@@ -124,4 +124,34 @@ foreach net [$block getNets] {
   }
 }
 puts "flow check: unrouted [llength $unrouted] [lrange $unrouted 0 4]"
+
+# Ports behind buffers
+# Every port's net joins buffers and antenna diodes alone. The clock ports are left out, since
+# the root cell of their tree, buffer or inverter, drives them.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set others {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+    if {[string match sg13g2_antenna* [$master getName]] || ($cell ne "" && [get_property $cell is_buffer])} {
+      continue
+    }
+    lappend others [$master getName]
+  }
+  if {[llength $others] > 0} {
+    lappend unbuffered "[$bterm getName]:[join [lsort -unique $others] ,]"
+  }
+}
+puts "flow check: unbuffered_ports [llength $unbuffered] [lrange $unbuffered 0 9]"
 puts "flow check: done"

@@ -119,3 +119,22 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 22
      - 0
      - 2.07
+   * - R12
+     - R11 with the port buffers kept from global route on
+     - final
+     - +0.69
+     - 0
+     -
+     - 23
+     - 0
+     - 2.07
+   * - R13
+     - R12 with the ties and repeaters out of the channels, then with the
+       raster runs spread as well
+     - final
+     - +0.67, +0.74
+     - 0, 0
+     - +0.099 and fast +0.082, then +0.154 and fast +0.072
+     - 15, 0
+     - 0, 0
+     - 2.07, 2.07
