@@ -17,6 +17,7 @@ read_db $::env(HSU_ROUTED_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

@@ -6,6 +6,7 @@
 # word-select paths 0.54 ns better than extraction, where small gates drive 400 um of wire, and
 # setup then ended anywhere from 0 to 0.64 ns over runs that differ only in placement.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
