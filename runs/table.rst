@@ -138,3 +138,13 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 15, 0
      - 0, 0
      - 2.07, 2.07
+   * - R14
+     - R13 with the kit's via resistances; then with a 4 um halo; then with the
+       facing rows cut (the last two taken back)
+     - final
+     - +0.751, +0.720, +0.587
+     - 0, 0, 0
+     - +0.110 and fast +0.064, +0.193 and fast +0.086, +0.045 and fast +0.054
+     - 0, 5, 67
+     - 0, 0, 0
+     - 2.08, 2.08, 2.08
