@@ -34,45 +34,11 @@ puts "views: [llength $physical] physical-only cell types left out of the netlis
 puts "views: writing $views/hsu.v"
 write_verilog -remove_cells $physical $views/hsu.v
 
-# Read the cut resistances of the technology LEF
-proc cut_resistances {path} {
-    set channel [open $path]
-    set found {}
-    set layer ""
-    set cut 0
-    while {[gets $channel line] >= 0} {
-        regsub {#.*} $line {} line
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            dict set found $layer $ohms
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
-            set layer ""
-            set cut 0
-        }
-    }
-    close $channel
-    return $found
-}
-
 # Restore the cut resistances
 # The layout flow gives each via a tenth of the kit's resistance for its estimates, and the database
-# keeps that value, which the extraction would read. Set every cut layer back to the kit's value first.
-set resistances [cut_resistances $technology]
-if {![dict size $resistances]} {
-    error "views: no cut resistance in $technology"
-}
-dict for {name ohms} $resistances {
-    set layer [[ord::get_db_tech] findLayer $name]
-    if {$layer eq "NULL" || $layer eq ""} {
-        error "views: the database has no layer $name"
-    }
-    puts "views: $name from [$layer getResistance] to $ohms ohms a cut"
-    $layer setResistance $ohms
-}
+# keeps that value, which the extraction would read.
+set ::env(TECH_LEF) $technology
+source [file join [file dirname [info script]] via_resistance.tcl]
 
 # Extract the nominal parasitics
 puts "views: extracting with $rules"
