@@ -28,7 +28,7 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 [[crossing]]
 scheme = "other"
 modes = ["scan_shift"]
-from = ["core_rst_n", "reg_rst_n", "u_regs.u_front.access_*"]
+from = ["core_rst_n", "reg_rst_n"]
 reason = "in scan shift test_mode hands both reset pins to every register, and the tester holds them inactive"
 
 [[crossing]]
