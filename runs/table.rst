@@ -148,3 +148,12 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 0, 5, 67
      - 0, 0, 0
      - 2.08, 2.08, 2.08
+   * - R15
+     - R14 with a 20% load and slew margin (taken back)
+     - final
+     - sign-off -0.052
+     - sign-off -0.072
+     -
+     - 0
+     - 0
+     - 2.08
