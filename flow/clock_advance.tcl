@@ -18,7 +18,7 @@ proc hsu_mean_arrival {pins corner} {
 }
 
 # Print, for each corner, the mean arrival at the memory clock pins and at the register leaves of
-# core_clk, and the lead of the first over the second.
+# core_clk, and how much earlier the first arrives.
 proc hsu_report_clock_advance {} {
   set memory_pins {}
   set leaves {}
