@@ -9,10 +9,15 @@ set tolerance [check_setting CHECK_UTILIZATION_TOLERANCE 1.0]
 # Cell and memory area over the core
 # Count the standard cells that carry signals, scan flops included, and the memories. Fill,
 # decap, tap and antenna cells do not count.
-proc utilization {block} {
+proc core_area {block} {
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
-  set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+  return [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+}
+
+proc utilization {block} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core_area [core_area $block]
   set cell_area 0.0
   set memory_area 0.0
   set cells 0
@@ -50,8 +55,7 @@ read_layout $floorplan_def
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] / $dbu * [$core dy] / $dbu}]
+set core_area [core_area $block]
 
 # Synthesized cells as scan flops
 # Count each cell of the synthesized netlist at its own area, and each flop at the area of the
