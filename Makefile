@@ -8,7 +8,7 @@ THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CONFIG := signoff/hsu.toml
-export PDK_ROOT
+export PDK_ROOT FLOW_HOME
 
 # Core period of the raised-clock revision, read by the SDC
 ifdef CORE_PERIOD
