@@ -306,7 +306,7 @@ check-flow: $(ROUTE_DB)
 	@echo "check-flow: $(ROUTE_DB)"
 	@mkdir -p $(CHECKS)
 	HSU_ROUTED_DB=$(ROUTE_DB) HSU_SRAM_VIEWS=$(abspath $(BUILD)/flow)/sram_views FLOW_HOME=$(FLOW_HOME) \
-		TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		HSU_CHECK_DIR=$(abspath $(CHECKS)) TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		$(call layout_session,flow/flow_checks.tcl,$(CHECKS)/flow.log)
 	python3 flow/check_flow.py --session-log $(CHECKS)/flow.log --route-log $(FLOW_LOGS)/5_2_route.log \
 		--drc-report $(FLOW_REPORTS)/5_route_drc.rpt --pending signoff/pending

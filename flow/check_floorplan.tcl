@@ -168,6 +168,27 @@ foreach inst [$block getInsts] {
 verdict keepouts [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within 2 um of a memory or between pairs[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}]"
 
+# N-well clearance at memory edges
+# A row whose n-well faces a memory edge (MX above it, R0 below it) stands 2.5 um or more from it,
+# as the floorplan leaves it; at 2.00 um the kit's NW.b1 rule failed at sign-off.
+set close_rows {}
+foreach memory $memories {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [$memory xMin] || [$box xMin] >= [$memory xMax]} {
+      continue
+    }
+    set above [microns [expr {[$box yMin] - [$memory yMax]}]]
+    set below [microns [expr {[$memory yMin] - [$box yMax]}]]
+    if {($above >= 0 && $above < 2.5 - 1e-6 && [$row getOrient] eq "MX") \
+      || ($below >= 0 && $below < 2.5 - 1e-6 && [$row getOrient] eq "R0")} {
+      lappend close_rows [format "%s %s at %.2f um" [$row getName] [$row getOrient] [expr {max($above, $below)}]]
+    }
+  }
+}
+verdict nwell_clearance [expr {[llength $close_rows] == 0}] \
+  "[llength $close_rows] rows with their n-well under 2.5 um from a memory edge[expr {[llength $close_rows] ? ", such as [lindex $close_rows 0]" : ""}]"
+
 # Pin sides and lane order
 proc pin_box {bterm} {
   set boxes {}

@@ -61,6 +61,67 @@ foreach pair $column_order {
   set y [expr {$y + $pair_height + $gap}]
 }
 
+# N-well clearance at the channel edges
+# The rows alternate R0 (n-well at the top) and MX (n-well at the bottom) from the core's bottom,
+# and the row cut leaves the first row of a channel 2 to 5.8 um from the memory edge. Where that
+# row's n-well faces the memory at under 2.5 um, the kit's NW.b1 rule (1.8 um of p-well between
+# n-wells on different nets) failed at sign-off (one marker at 2.00 um; none at 2.64 and 2.72).
+# Move such a memory away from its channel, into the 8 um gap between pairs, by what it lacks.
+set halo 2.0
+set clearance 2.5
+set first_row [lindex [$block getRows] 0]
+set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
+set row_origin [expr {[[$first_row getBBox] yMin] / double($dbu)}]
+foreach row [$block getRows] {
+  set row_origin [expr {min($row_origin, [[$row getBBox] yMin] / double($dbu))}]
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  set index [expr {round(([[$row getBBox] yMin] / double($dbu) - $row_origin) / $row_height)}]
+  dict set row_orient $index [$row getOrient]
+}
+proc row_orientation {row_orient index} {
+  if {![dict exists $row_orient $index]} {
+    utl::error FLW 9 "no row $index beside the memory column"
+  }
+  return [dict get $row_orient $index]
+}
+foreach pair $column_order {
+  foreach entry [dict get $pairs $pair] {
+    lassign $entry side inst
+    set box [$inst getBBox]
+    set x [expr {[$box xMin] / double($dbu)}]
+    if {$side == 0} {
+      # Lower memory: the first row above its top edge faces it with its n-well when in MX
+      set edge [expr {[$box yMax] / double($dbu)}]
+      set index [expr {int(ceil(($edge + $halo - $row_origin) / $row_height - 1e-6))}]
+      set distance [expr {$row_origin + $index * $row_height - $edge}]
+      set facing [expr {[row_orientation $row_orient $index] eq "MX"}]
+      set shift [expr {-($clearance - $distance)}]
+    } else {
+      # Upper memory: the first row below its bottom edge faces it with its n-well when in R0
+      set edge [expr {[$box yMin] / double($dbu)}]
+      set index [expr {int(floor(($edge - $halo - $row_origin) / $row_height + 1e-6)) - 1}]
+      set distance [expr {$edge - ($row_origin + ($index + 1) * $row_height)}]
+      set facing [expr {[row_orientation $row_orient $index] eq "R0"}]
+      set shift [expr {$clearance - $distance}]
+    }
+    if {!$facing || $distance >= $clearance} {
+      continue
+    }
+    set shift [expr {($shift < 0 ? floor($shift * 100) : ceil($shift * 100)) / 100.0}]
+    set y [expr {[$box yMin] / double($dbu) + $shift}]
+    if {$y < $core_bottom || $y + $memory_height > $core_top} {
+      utl::error FLW 8 [format "memory [$inst getName] needs %.2f um of n-well clearance but meets the core edge" \
+        $shift]
+    }
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
+    puts [format "floorplan: [$inst getName] moved %+.2f um, its channel's first row was %.2f um away with its n-well facing" \
+      $shift $distance]
+  }
+}
+
 # Tile pairs in the crossbar strip
 set keepout 2.0
 set strip_left [expr {$core_left + $memory_width + $keepout}]

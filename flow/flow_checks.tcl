@@ -18,8 +18,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] via_resistance.tcl]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+hsu_corner_parasitics $platform/rcx_patterns.rules $::env(HSU_CHECK_DIR)/parasitics
 
 # Constraints as committed
 # The sign-off SDC procedures measure the tree, so the file is read behind it. Every name that it

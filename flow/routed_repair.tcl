@@ -4,11 +4,12 @@
 # Repair setup and hold once more on the extracted routes, with the margins of the earlier repairs,
 # and route the changed nets again. Global route with the extraction rules still read some lane
 # word-select paths 0.54 ns better than extraction, where small gates drive 400 um of wire, and
-# setup then ended anywhere from 0 to 0.64 ns over runs that differ only in placement.
+# setup then ended anywhere from 0 to 0.64 ns over runs that differ only in placement. The corners
+# read the extracted capacitance scaled as sign-off scales it, 1.12 times at the slow corner.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] via_resistance.tcl]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+hsu_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $::env(RESULTS_DIR)/routed_repair
 
 # Record cells and places before the repair
 set before [dict create]
@@ -19,8 +20,13 @@ foreach inst [$block getInsts] {
 # Repair and legalize
 # Keep buffers and pin order, since only the nets of changed cells are routed again.
 global_route -start_incremental
+# The loads are repaired on the corners' capacitances too: the earlier repairs, on estimated wires,
+# left two repeaters 2 and 10% over their 300 fF limit at sign-off (294 and 272 fF nominal). Repair
+# them again after the timing repairs, which may resize their drivers.
+repair_design
 repair_timing -setup -setup_margin $::env(HSU_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -setup_margin $::env(HSU_SETUP_MARGIN) -hold_margin $::env(HSU_HOLD_MARGIN)
+repair_design
 detailed_placement
 check_placement
 
