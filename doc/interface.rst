@@ -190,8 +190,10 @@ are both high.
 The line buffer holds two lines. ras_tready is high whenever a half of the
 buffer is free, and low while both halves hold lines that have not been read
 out yet. A half is free again when every head port has accepted the last beat
-of the line that it held. ras_tready is low while core_rst_n is asserted and
-rises at most 4 cycles after core_rst_n is released.
+of the line that it held. ras_tready is low while core_rst_n is asserted.
+When core_rst_n rises between two rising edges of core_clk, ras_tready is low
+at the first three rising edges of core_clk that follow and high at the
+fourth.
 
 Line errors
 ~~~~~~~~~~~
@@ -215,8 +217,12 @@ accepted in a cycle where both are high. Each released line produces exactly
 256 beats on every port, in nozzle order. A port may show gaps (hd_valid low)
 inside a line. hd_ready may be held low for any time: the port then stalls,
 and once its lane buffer fills, the other lanes that share its fetch slot
-stall too, and with them in time the whole line. hd_valid is low
-while core_rst_n is asserted.
+stall too, and with them in time the whole line. The stall reaches the other
+ports only while the rest of the held port's line does not fit in its lane
+buffer. The buffer holds four words of 32 line nozzles each (word w holds
+nozzles 32w to 32w + 31), so once the nozzles that the port has still to send
+lie within four such words, every other port finishes the line. hd_valid is
+low while core_rst_n is asserted.
 
 Fire triggers
 -------------

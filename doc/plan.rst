@@ -166,7 +166,9 @@ starts as soon as the current line's last reads are made, and its reads
 follow the setup. If the current line is still being printed then, the new
 words queue behind the old ones in each buffer. A port that holds
 ``hd_ready`` low stops its class once its buffer is full, so the other lanes
-of that class stall too, and the line cannot end before them.
+of that class stall too, and the line cannot end before them. Once the rest of
+the held lane's line fits in its buffer, the lane has made its last fetch and
+its class goes on without it.
 
 Read pipeline
 -------------
@@ -625,7 +627,11 @@ north tile pairs T0 and T1 and then bank pairs 0 to 7. In each pair one
 memory stands in MX with its pins up under one in R0 with its pins down, so
 the two face a common channel of about 60 um. The channel holds the pair's
 address registers, write-data delay cells and capture registers, and the
-launch registers stand at its east mouth. Pairs stand about 8 um apart. The
+launch registers stand at its east mouth. Pairs stand about 8 um apart.
+Rows stop 2 um short of each memory, and a row whose n-well faces a memory
+edge must stand at least 2.5 um from it, because the kit requires 1.8 um of
+p-well between n-wells on different nets. A memory whose channel would start
+closer is moved that much further into the gap between pairs. The
 column is 10 x (2 x 118.78 + 60) + 9 x 8 = 3,048 um tall. If the core is
 less tall than that, the tile pairs move to the south end of the crossbar
 strip and the column of 8 bank pairs is 2,436 um tall.

@@ -10,6 +10,8 @@ package hsu_scoreboard;
   localparam int READOUT_GAP = 56;
   localparam int FIRE_SPACING = 336;
   localparam int READY_RISE_LIMIT = 4;
+  localparam int READY_RISE_EDGE = 4;
+  localparam int BUFFERED_REST_CYCLES = 400;
   localparam int STATUS_LAG_CYCLES = 16;
   localparam int EVENT_SLACK = 4;
   localparam int MAX_VERSIONS = 16;
@@ -40,6 +42,11 @@ package hsu_scoreboard;
     bit core_in_reset;
     bit release_seen;
     longint ready_grace_until;
+    realtime release_ns;
+    realtime last_raster_ns;
+    bit release_timed;
+    int edges_since_release;
+    int timed_releases;
 
     row_t seam_rows[SEAMS][MAX_VERSIONS];
     int versions[SEAMS];
@@ -83,9 +90,10 @@ package hsu_scoreboard;
       end
     endfunction
 
-    function void core_reset_release();
+    function void core_reset_release(realtime time_ns);
       core_in_reset = 0;
       release_seen = 1;
+      release_ns = time_ns;
     endfunction
 
     // Line that a lane prints next
@@ -170,6 +178,9 @@ package hsu_scoreboard;
     function void raster_sample(longint at_cycle, realtime time_ns, bit in_reset, bit valid, bit ready,
                                 bit [255:0] data, bit bar, bit last);
       int full;
+      realtime previous_ns;
+      previous_ns = last_raster_ns;
+      last_raster_ns = time_ns;
       if (in_reset) begin
         if (ready) fail($sformatf("ras_tready is high at cycle %0d during core reset", at_cycle));
         return;
@@ -177,6 +188,23 @@ package hsu_scoreboard;
       if (release_seen) begin
         release_seen = 0;
         ready_grace_until = at_cycle + READY_RISE_LIMIT - 1;
+        release_timed = previous_ns < release_ns && time_ns > release_ns;
+        edges_since_release = 0;
+      end
+
+      // Time the rise of ras_tready from a core reset released between two edges
+      if (release_timed) begin
+        edges_since_release++;
+        if (ready && edges_since_release < READY_RISE_EDGE)
+          fail($sformatf("ras_tready is high at cycle %0d, rising edge %0d after core_rst_n rose at %0.3f ns, expected low until edge %0d",
+                         at_cycle, edges_since_release, release_ns, READY_RISE_EDGE));
+        if (!ready && edges_since_release == READY_RISE_EDGE)
+          fail($sformatf("ras_tready is low at cycle %0d, rising edge %0d after core_rst_n rose at %0.3f ns, expected high",
+                         at_cycle, edges_since_release, release_ns));
+        if (edges_since_release >= READY_RISE_EDGE) begin
+          release_timed = 0;
+          timed_releases++;
+        end
       end
       full = tracker.full_halves();
       if (ready && full >= 2)

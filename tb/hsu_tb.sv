@@ -171,7 +171,7 @@ module hsu_tb;
     core_reset_ns = $realtime;
     if (board != null) board.core_reset_assert($realtime);
   end
-  always @(posedge core_rst_n) if (board != null) board.core_reset_release();
+  always @(posedge core_rst_n) if (board != null) board.core_reset_release($realtime);
 
   // Feed queued packets back to back
   initial begin
@@ -440,6 +440,7 @@ module hsu_tb;
     phase($sformatf("%0d lines discarded, fires held %0d/%0d, dropped %0d/%0d, late %0d/%0d",
                     board.tracker.discards, board.tracker.holds[0], board.tracker.holds[1],
                     board.tracker.drops[0], board.tracker.drops[1], board.tracker.lates[0], board.tracker.lates[1]));
+    phase($sformatf("%0d core reset releases timed against the rise of ras_tready", board.timed_releases));
     if (master.accesses > 0)
       phase($sformatf("%0d timed register accesses, %0d to %0d reg_clk cycles from reg_req to reg_ack, %0.1f on average",
                       master.accesses, master.shortest_access, master.longest_access,

@@ -257,9 +257,71 @@
     return choices[$urandom_range(choices.size() - 1)];
   endfunction
 
+  // Head offset that puts a head start on a multiple of 32 nozzles, for a web of that fraction
+  function automatic int offset_on_grid(int fraction);
+    return fraction <= 16 ? -fraction : 32 - fraction;
+  endfunction
+
+  // Head offset that keeps a head start off the multiples of 32 nozzles
+  function automatic int offset_off_grid(int fraction);
+    int offset;
+    do offset = int'($urandom_range(31)) - 16; while ((fraction + offset) % 32 == 0);
+    return offset;
+  endfunction
+
+  // Beats a head must send before the rest of its line lies within four words of 32 nozzles
+  function automatic int buffered_rest_beat(bar_config setup, int lane);
+    int first;
+    int last_word;
+    first = setup.start(lane);
+    last_word = (first + HEAD_NOZZLES - 1 + 32 * 4096) / 32 - 4096;
+    return (32 * (last_word - 3) - first + 7) / 8;
+  endfunction
+
+  function automatic int first_short_lane(line_record line, int held_lane);
+    for (int lane = 0; lane < HEADS; lane++)
+      if (lane != held_lane && line.lane_beats[lane] < HEAD_BEATS) return lane;
+    return -1;
+  endfunction
+
+  // Hold a lane once the rest of its line fits in its buffer, and expect every other lane to finish the line
+  task automatic hold_buffered_rest(line_record line, int lane);
+    int beat;
+    int short_lane;
+    longint start;
+    wait_complete(line);
+    if (line.configs.size() != 1) begin
+      board.fail($sformatf("bench: line %0d has %0d possible configurations", line.id, line.configs.size()));
+      return;
+    end
+    beat = buffered_rest_beat(line.configs[0], lane);
+    if (line.lane_beats[lane] > beat)
+      board.fail($sformatf("bench: lane %0d of line %0d passed beat %0d before it could be held", lane, line.id, beat));
+    while (line.lane_beats[lane] < beat && !line.flushed) begin
+      @(posedge core_clk);
+      #(0.1);
+    end
+    heads.hold[lane] = 1'b1;
+    start = cycle;
+    short_lane = first_short_lane(line, lane);
+    while (short_lane >= 0 && cycle - start < BUFFERED_REST_CYCLES) begin
+      @(posedge core_clk);
+      #(0.1);
+      short_lane = first_short_lane(line, lane);
+    end
+    if (short_lane >= 0)
+      board.fail($sformatf("line %0d: lane %0d is held after beat %0d with the rest of its line in its buffer, and lane %0d stops at beat %0d",
+                           line.id, lane, beat, short_lane, line.lane_beats[short_lane]));
+    heads.hold[lane] = 1'b0;
+    wait_done(line);
+  endtask
+
   // Run backpressure: random hd_ready and long stalls on one lane
   task automatic run_backpressure();
     int percent[3];
+    int fractions[2];
+    int counts[2];
+    line_record previous;
     percent = '{90, 55, 25};
     phase("load the mask tiles and configure both bars");
     load_rows('{0, 1}, 0, 16);
@@ -303,6 +365,37 @@
     end
     drain(20000);
     raster.gap_percent = 0;
+
+    // Put one head on the word grid at a time, so that its lane reads one word less than the others.
+    // Each lane is held once on each bar, whose webs differ, and the next line arrives during the hold.
+    phase("hold each lane once the rest of its line fits in its buffer, with that head alone on the word grid");
+    heads.ready_percent = 100;
+    heads.stall_lane = -1;
+    counts = expected_count;
+    for (int b = 0; b < 2; b++) begin
+      fractions[b] = $urandom_range(31);
+      write_web(b, fractions[b] + 32 * (int'($urandom_range(127)) - 64));
+      for (int h = 0; h < HEADS; h++) write_head(b, h, offset_off_grid(fractions[b]));
+    end
+    previous = null;
+    for (int n = 0; n <= 2 * HEADS; n++) begin
+      line_record line;
+      line = null;
+      if (n < 2 * HEADS) begin
+        int bar;
+        int lane;
+        bar = n % 2;
+        lane = n / 2;
+        if (previous != null) wait_complete(previous);
+        write_line_count(counts[0], counts[1]);
+        if (lane > 0) write_head(bar, lane - 1, offset_off_grid(fractions[bar]));
+        write_head(bar, lane, offset_on_grid(fractions[bar]));
+        send_line(bar, line, lane % 2);
+      end
+      if (previous != null) hold_buffered_rest(previous, (n - 1) / 2);
+      previous = line;
+    end
+    drain();
   endtask
 
   // Run raster_errors: short, long and bar-changing lines and a core reset mid-line
@@ -832,15 +925,25 @@
     queue_line(0, 1);
     drain();
 
-    phase("core reset while a line waits for its fire, then an early fire for the next line");
+    phase("core reset while a line waits for its fire, a fire with no line, then an early fire for the next line");
     fire_gate = 0;
     send_line(0, line, 1);
     wait_complete(line);
     wait_cycles(150);
+    read_register(ADDR_STATUS, value);
+    if (value[11:10] != 2'b00 || $countones(value[9:8]) != 1)
+      board.fail($sformatf("STATUS reads 0x%08h with one line waiting for its fire", value));
     pulse_reset(1, 0, 90.0);
     note_core_reset();
-    fire_gate = 1;
     auto_fire = 0;
+    fire_gate = 1;
+
+    // The reset emptied both halves, so this fire finds no line and prints nothing
+    wait_cycles(8);
+    pulse_fire(2'b01);
+    wait_cycles(300);
+    expect_drops(1, 0, "fire after a core reset dropped the waiting line");
+    expect_register(ADDR_STATUS, 32'h0000_0F1F, 32'h0000_0002, "fire after a core reset dropped the waiting line");
     send_line(0, line, 1);
     wait_beats(100);
     pulse_fire(2'b01);
