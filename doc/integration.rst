@@ -102,6 +102,10 @@ is wider than 5 um and they run side by side for more than 50 um, as the
 kit's rule TM2.bR asks. The block uses every layer up to TopMetal2, so route
 nothing across it and place nothing inside its outline.
 
+The GDS holds no metal or active fill. The block's rows are full of filler
+cells, but the kit's density rules were not checked on the block, so draw the
+fill, and check density, in your own run over the chip.
+
 Hand-off views
 --------------
 
@@ -114,25 +118,24 @@ exists and is not empty, and it then lists them with their sizes.
 ======================================  ============================================================  ==========
 File                                    Contents                                                      Size
 ======================================  ============================================================  ==========
-``hsu.gds``                             Layout, with the cells and memories merged in                 156.4 MB
+``hsu.gds``                             Layout, with the cells and memories merged in                 161.2 MB
 ``hsu.lef``                             Outline and pins, with every layer that the block uses        0.56 MB
                                         blocked over the whole outline
-``hsu.v``                               Netlist of the routed design, scan chains included, without   17.0 MB
+``hsu.v``                               Netlist of the routed design, scan chains included, without   17.3 MB
                                         the fill cells
-``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.0 MB
+``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.1 MB
 ``hsu_fast.lib``                                                                                      each
-``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 215 MB
+``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 218 MB
 ``hsu_fast.spef``                                                                                     each
 ``func.sdc``, ``scan_shift.sdc``,       Constraints of each mode, with the common part in             5 kB
 ``hsu.sdc``                             ``hsu.sdc``                                                   together
 ======================================  ============================================================  ==========
 
-The views now in ``build/hsu/views/`` were made from the routed layout of
-commit fa8f82c, which is the layout that sign-off run S01 judged. That layout
-predates the RTL freeze at 4957dd7 and the repair after routing of run R11,
-and its slow view gives core_clk a minimum period of 7.10 ns, so it does not
-meet 150 MHz. Run ``make final`` and ``make views`` again before you use
-them, and check the sign-off status in the README.
+The views were last made from the routed layout of commit 2005f29 (run R16),
+the layout that sign-off run S05 judged. Their slow view gives core_clk a
+minimum period of 6.55 ns against its 6.6667 ns, and reg_clk one of 4.22 ns.
+At the typical corner the figures are 4.10 and 2.75 ns, and at the fast
+corner 2.76 and 1.92 ns.
 
 ======  ======================  ======================  ==================
 Corner  Cells                   Memories                Parasitics

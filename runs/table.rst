@@ -157,3 +157,14 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 0
      - 0
      - 2.08
+   * - R16
+     - R14 with the n-well clearance at memory edges; first with a 12% load
+       margin on nominal wires (taken back), then with the routed repair on
+       the corners' capacitance (2005f29)
+     - final
+     - sign-off +0.017, then +0.286 (sign-off +0.295)
+     - 0, 0
+     - +0.287 and fast +0.109 (sign-off +0.107)
+     - 1, 1
+     - 0, 0
+     - 2.10, 2.10
