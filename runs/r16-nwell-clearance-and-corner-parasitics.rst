@@ -1,5 +1,5 @@
 R16 N-well clearance and the corners' capacitance after routing
-==============================================================
+===============================================================
 
 Two misses of sign-off run S02 were taken into the layout flow (commit
 2005f29): the NW.b1 marker at a memory edge, and two repeaters over their
