@@ -61,5 +61,5 @@ The main build (``make final``, commit 2005f29) gave the same DEF as the
 second trial. Its global route overflows by 1 track on Metal4 at (792, 1778)
 um, at the south-east corner of bank pair 3's upper memory, where the channel
 that the move made 0.50 um taller meets the column's edge. Detailed routing
-left no violation. Sign-off run S03
+left no violation. Sign-off runs S03 and S05
 judged this layout.
