@@ -67,14 +67,10 @@ foreach pair $column_order {
 # row's n-well faces the memory at under 2.5 um, the kit's NW.b1 rule (1.8 um of p-well between
 # n-wells on different nets) failed at sign-off (one marker at 2.00 um; none at 2.64 and 2.72).
 # Move such a memory away from its channel, into the 8 um gap between pairs, by what it lacks.
-set halo 2.0
+set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set clearance 2.5
-set first_row [lindex [$block getRows] 0]
-set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
-set row_origin [expr {[[$first_row getBBox] yMin] / double($dbu)}]
-foreach row [$block getRows] {
-  set row_origin [expr {min($row_origin, [[$row getBBox] yMin] / double($dbu))}]
-}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set row_origin [tcl::mathfunc::min {*}[lmap row [$block getRows] {expr {[[$row getBBox] yMin] / double($dbu)}}]]
 set row_orient [dict create]
 foreach row [$block getRows] {
   set index [expr {round(([[$row getBBox] yMin] / double($dbu) - $row_origin) / $row_height)}]
