@@ -67,15 +67,20 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
-# Outline within 7 mm2
+# Outline frozen at RTL freeze: 2116.32 x 3175.20 um, height 1.5 times width, 56% starting utilization, within 7 mm2
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6720000
 
 # Both bars at 139 kHz each: at most 540 cycles a bar line
 [[goal]]
 figure = "bench_line_cycles"
 max = 540
+
+# Readout of a bar line at lane width 32, head ports ready: at most 280 cycles
+[[goal]]
+figure = "bench_max_readout_cycles"
+max = 280
 
 # Fire trigger to the first beat on every head port
 [[goal]]

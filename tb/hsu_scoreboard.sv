@@ -426,9 +426,12 @@ package hsu_scoreboard;
           int readout;
           readout = int'(line.done_cycle - line.fire_cycle);
           if (readout > max_readout) max_readout = readout;
-          if (readout > READOUT_LIMIT)
+          // Print the figure ahead of the failure, since the first error ends the run
+          if (readout > READOUT_LIMIT) begin
+            $display("FIGURE readout_cycles %0d", readout);
             fail($sformatf("line %0d: readout takes %0d cycles from the fire, limit %0d",
                            line.id, readout, READOUT_LIMIT));
+          end
         end
       end
     endfunction

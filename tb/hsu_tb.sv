@@ -450,6 +450,7 @@ module hsu_tb;
                       board.timely_fires, board.max_readout));
       $display("FIGURE fire_latency_cycles %0d", board.max_latency);
     end
+    if (board.max_readout >= 0) $display("FIGURE readout_cycles %0d", board.max_readout);
     if (board.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

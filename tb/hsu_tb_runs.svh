@@ -125,7 +125,6 @@
     span = last.done_cycle - first.first_cycle;
     phase($sformatf("%0d cycles from the first raster beat to the last head beat, %0d status reads", span, polls));
     $display("FIGURE line_cycles %0d", (span + lines - 1) / lines);
-    $display("FIGURE readout_cycles %0d", board.max_readout);
   endtask
 
   // Run idle: quiet data ports, register port polling
