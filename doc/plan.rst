@@ -627,14 +627,20 @@ north tile pairs T0 and T1 and then bank pairs 0 to 7. In each pair one
 memory stands in MX with its pins up under one in R0 with its pins down, so
 the two face a common channel of about 60 um. The channel holds the pair's
 address registers, write-data delay cells and capture registers, and the
-launch registers stand at its east mouth. Pairs stand about 8 um apart.
+launch registers stand at its east mouth. Pairs stand 4 um apart, which
+just holds the two memories' keep-outs, so that the channels get the rest of
+the column's height (74.84 um in the frozen outline). Every signal of a pair
+leaves its channel at the east mouth, and with pairs 8 um apart global
+routing overflowed there by 1 to 5 tracks.
 Rows stop 2 um short of each memory, and a row whose n-well faces a memory
 edge must stand at least 2.5 um from it, because the kit requires 1.8 um of
 p-well between n-wells on different nets. A memory whose channel would start
-closer is moved that much further into the gap between pairs. The
-column is 10 x (2 x 118.78 + 60) + 9 x 8 = 3,048 um tall. If the core is
+closer is moved that much further into the gap between pairs, together
+with the other memory of its pair, so that every channel keeps the same
+height. With channels of at least 60 um, the column is at least
+10 x (2 x 118.78 + 60) + 9 x 4 = 3,012 um tall. If the core is
 less tall than that, the tile pairs move to the south end of the crossbar
-strip and the column of 8 bank pairs is 2,436 um tall.
+strip and the column of 8 bank pairs is at least 2,409 um tall.
 
 The crossbar strip, about 500 um wide, lies east of the column. It carries
 the 8 bank buses of 64 bits north and south with their repeaters, and the 32

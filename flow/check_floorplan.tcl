@@ -96,12 +96,48 @@ foreach entry [lsort -real -index 1 $order] {
     lappend column $pair
   }
   set channel [expr {[microns [[$upper getBBox] yMin]] - [microns [[$lower getBBox] yMax]]}]
+  lappend pair_channels [format %.2f $channel]
   set fixed [expr {[$lower getPlacementStatus] in {FIRM LOCKED COVER} && [$upper getPlacementStatus] in {FIRM LOCKED COVER}}]
   verdict memory_pair_$pair [expr {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0" && $channel >= 60.0 \
     && abs([microns [[$upper getBBox] xMin]] - $x) < 0.01 && $fixed}] \
     [format "x %.2f, lower %s, upper %s, channel %.2f um, %s" $x [$lower getOrient] [$upper getOrient] $channel \
     [$lower getPlacementStatus]]
 }
+# Memories where the base layout has them
+# A timing ECO must leave every memory at its place and orientation in the base layout's DEF.
+if {[info exists ::env(HSU_BASE_DEF)]} {
+  set memory_masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set memory_masters [[$inst getMaster] getName] 1
+    }
+  }
+  set base_places [dict create]
+  set channel [open $::env(HSU_BASE_DEF)]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> name master x y orient] \
+        && [dict exists $memory_masters $master]} {
+      dict set base_places $name [list $x $y $orient]
+    }
+  }
+  close $channel
+  set moved {}
+  set memories 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr memories
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [string map {R180 S R0 N MX FS MY FN} [$inst getOrient]]]
+    if {![dict exists $base_places $name] || [dict get $base_places $name] ne $place} {
+      lappend moved $name
+    }
+  }
+  verdict memories_as_base [expr {[llength $moved] == 0 && $memories == [dict size $base_places] && $memories > 0}] \
+    "$memories memories, [dict size $base_places] in the base layout, [llength $moved] moved or turned[expr {[llength $moved] ? ": [lindex $moved 0]" : ""}]"
+}
+
 # Column order, west edge and gaps
 set expected [expr {$tiles_moved ? {0 1 2 3 4 5 6 7} : {T0 T1 0 1 2 3 4 5 6 7}}]
 set flush 1
@@ -117,9 +153,13 @@ for {set i 1} {$i < [llength $column]} {incr i} {
   set above [lindex [lindex [lsort -index 0 [dict get $pairs [lindex $column $i]]] 0] 1]
   lappend gaps [format %.2f [expr {[microns [[$above getBBox] yMin]] - [microns [[$below getBBox] yMax]]}]]
 }
-set gaps_ok [expr {[llength $gaps] == 0 || ([tcl::mathfunc::min {*}$gaps] >= 7.5 && [tcl::mathfunc::max {*}$gaps] <= 8.5)}]
+set gaps_ok [expr {[llength $gaps] == 0 || ([tcl::mathfunc::min {*}$gaps] >= 3.5 && [tcl::mathfunc::max {*}$gaps] <= 4.5)}]
 verdict memory_column [expr {$column eq $expected && $flush && $gaps_ok}] \
   "south to north $column, flush with the west core edge: $flush, gaps $gaps um"
+
+# Channels of equal height
+verdict channel_heights [expr {[tcl::mathfunc::max {*}$pair_channels] - [tcl::mathfunc::min {*}$pair_channels] < 0.01}] \
+  "channels [lsort -unique $pair_channels] um"
 
 # Keep-outs
 # No cell lies within 2 um of a memory, and none in the column outside a channel.
@@ -277,8 +317,8 @@ verdict routing_layers [expr {$top_layer_ok && $lowest in $layers && $highest in
   "signals on $lowest to $highest, every pin on Metal1 to Metal5"
 
 # Scan chains
-# Follow each chain from scan_in[i] through SCD and Q to scan_out[i], across buffers and inverter
-# pairs.
+# Follow each chain from scan_in[i] through SCD and Q to scan_out[i], across buffers, hold delay
+# cells and inverter pairs.
 proc driven_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -304,7 +344,7 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[[$load getMTerm] getName] eq "SCD" && !$inverted} {
         lappend found $inst
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dly)} $master]} {
         lappend queue [[$inst getFirstOutput] getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
       }
     }

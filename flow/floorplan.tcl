@@ -22,7 +22,10 @@ if {[dict size $pairs] != 10} {
 # Give the channels all the height that the column leaves, at least 60 um, so that no cells are
 # stranded north of the column. Every signal of a pair runs east along its channel on Metal3 and
 # Metal5 alone. When the column does not fit, the tile pairs go to the crossbar strip.
-set gap 8.0
+# Pairs stand 4 um apart, just the two memories' keep-outs, since the channel mouths bind global
+# routing. With 8 um gaps it overflowed by 1 to 5 tracks where a channel's wires leave it at the
+# column's east edge, and 4 um gaps give each channel 3.6 um more.
+set gap 4.0
 set core_height [expr {$core_top - $core_bottom}]
 set column_order {T0 T1 0 1 2 3 4 5 6 7}
 set tile_column {}
@@ -66,7 +69,9 @@ foreach pair $column_order {
 # and the row cut leaves the first row of a channel 2 to 5.8 um from the memory edge. Where that
 # row's n-well faces the memory at under 2.5 um, the kit's NW.b1 rule (1.8 um of p-well between
 # n-wells on different nets) failed at sign-off (one marker at 2.00 um; none at 2.64 and 2.72).
-# Move such a memory away from its channel, into the 8 um gap between pairs, by what it lacks.
+# Move such a lower memory down into the gap below its pair by what it lacks, and its upper memory
+# with it, so that every channel keeps the same height. An upper memory that lacks clearance moves
+# up alone.
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set clearance 2.5
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -83,7 +88,8 @@ proc row_orientation {row_orient index} {
   return [dict get $row_orient $index]
 }
 foreach pair $column_order {
-  foreach entry [dict get $pairs $pair] {
+  set entries [lsort -index 0 [dict get $pairs $pair]]
+  foreach entry $entries {
     lassign $entry side inst
     set box [$inst getBBox]
     set x [expr {[$box xMin] / double($dbu)}]
@@ -111,9 +117,16 @@ foreach pair $column_order {
       utl::error FLW 8 [format "memory [$inst getName] needs %.2f um of n-well clearance but meets the core edge" \
         $shift]
     }
-    $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [$inst getOrient] -exact
-    puts [format "floorplan: [$inst getName] moved %+.2f um, its channel's first row was %.2f um away with its n-well facing" \
+    set moved [list $inst]
+    if {$side == 0} {
+      lappend moved [lindex [lindex $entries 1] 1]
+    }
+    foreach memory $moved {
+      set y [expr {[[$memory getBBox] yMin] / double($dbu) + $shift}]
+      $memory setPlacementStatus PLACED
+      place_macro -macro_name [$memory getName] -location [list $x $y] -orientation [$memory getOrient] -exact
+    }
+    puts [format "floorplan: [$inst getName] moved %+.2f um with [llength $moved] memories, its channel's first row was %.2f um away with its n-well facing" \
       $shift $distance]
   }
 }
