@@ -15,7 +15,13 @@ hsu_report_clock_advance
 source [file join [file dirname [info script]] extraction_rules.tcl]
 
 # Setup and hold at both corners
+# A hold uncertainty set on a clock pin takes the place of its clock's 0.05 ns. For the repair
+# alone, raise it on the memory clock pins by the difference between the memory margin and the
+# margin of every other end, so that the memory inputs are repaired to the larger one.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(HSU_MEMORY_HOLD_MARGIN) - $::env(HOLD_SLACK_MARGIN)}] $memory_clock_pins
 repair_timing_helper
+unset_clock_uncertainty -hold $memory_clock_pins
 
 # Repeaters out of the channels
 source [file join [file dirname [info script]] memories.tcl]

@@ -70,9 +70,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 
 # Repair margins
 # Setup is repaired with the 0.26 ns between the base and the raised clock period, so that the
-# raised-clock rounds touch few cells. Hold into the memories needs 0.1 ns.
+# raised-clock rounds touch few cells. Hold into the memories needs 0.1 ns. Every other end is
+# repaired to 0.05 ns. On the layout of run R16 the flow's extracted hold slack at the fast corner
+# was at most 0.023 ns above sign-off's at any such end, so sign-off keeps at least 0.027 ns.
 export SETUP_SLACK_MARGIN = 0.26
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.05
+export HSU_MEMORY_HOLD_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # The same margins for the repair after routing, whose step drops the flow's own names

@@ -25,7 +25,11 @@ global_route -start_incremental
 # them again after the timing repairs, which may resize their drivers.
 repair_design
 repair_timing -setup -setup_margin $::env(HSU_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+# Hold into the memories is repaired to its own margin, as behind the tree.
+set memory_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $::env(HSU_MEMORY_HOLD_MARGIN) - $::env(HSU_HOLD_MARGIN)}] $memory_clock_pins
 repair_timing -hold -setup_margin $::env(HSU_SETUP_MARGIN) -hold_margin $::env(HSU_HOLD_MARGIN)
+unset_clock_uncertainty -hold $memory_clock_pins
 repair_design
 detailed_placement
 check_placement

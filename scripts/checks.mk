@@ -12,6 +12,10 @@ CHECK_NETLIST = $(OWN_CHECKS)/$(CHECK_STAGE)/hsu.v
 CHECK_DEF = $(OWN_CHECKS)/$(CHECK_STAGE)/hsu.def
 TM2_LAYOUT ?= $(FINAL_GDS)
 CHECK_DESIGN ?= design.json
+# A revision at another core period names it in CHECK_ENV for the constraints, and in CHECK_BENCH_ARGS
+# for the testbench runs that give the activity.
+CHECK_ENV ?=
+CHECK_BENCH_ARGS ?=
 BENCH_TOP = $(shell python3 -c 'import json; print((json.load(open("$(CHECK_DESIGN)"))["bench"] or {}).get("top", ""))' 2> /dev/null)
 
 include tools/checks.mk
@@ -52,8 +56,9 @@ check-xstate: $(CHECK_NETLIST)
 
 # Idle power against full load
 check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF) $(CELL_MODELS)
-	PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/check_idle_power.py $(CHECK_NETLIST) --def $(CHECK_DEF) \
+	$(CHECK_ENV) PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/check_idle_power.py $(CHECK_NETLIST) --def $(CHECK_DEF) \
 		--sdc sdc/func.sdc --models $(CELL_MODELS) $(MEMORY_MODELS) --design $(CHECK_DESIGN) \
+		--idle "+test=idle +seed=2 $(CHECK_BENCH_ARGS)" --workload "+test=workload +seed=1 $(CHECK_BENCH_ARGS)" \
 		--simulator "$(ACTIVITY_SIMULATOR)" --work $(OWN_CHECKS)/power
 
 # TopMetal2 wide-line spacing
@@ -71,10 +76,28 @@ check-clocks: $(OWN_CHECKS)/floorplan/hsu.def $(CHECK_DEF) $(SYNTH_NETLIST)
 	grep -E '^(count|synthesized|floorplan|utilization)' $(OWN_CHECKS)/clocks/utilization.log; \
 	for corner in slow fast; do \
 		echo "check-clocks: clock tree of $(CHECK_DEF) at the $$corner corner"; \
-		CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SDC=sdc/func.sdc CHECK_LIMIT_FILES="$(wildcard sdc/*.sdc)" \
+		$(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SDC=sdc/func.sdc CHECK_LIMIT_FILES="$(wildcard sdc/*.sdc)" \
 			CHECK_REPORT=$(OWN_CHECKS)/clocks/regions_$$corner.txt \
 			$(LAYOUT_SESSION) scripts/clock_tree.tcl > $(OWN_CHECKS)/clocks/$$corner.log 2>&1 || status=1; \
 		grep -E '^(clocks|check|corner|slow|fast|  )' $(OWN_CHECKS)/clocks/$$corner.log; \
 	done; \
 	test $$status -eq 0 || echo "check-clocks: FAIL, logs in $(OWN_CHECKS)/clocks"; \
 	exit $$status
+
+# Hold buffers by endpoint class
+HOLD_CLASSES := $(BUILD)/hold_classes
+
+.PHONY: hold-classes
+hold-classes:
+	@test -s $(FINAL_DB) || { echo "hold-classes: no routed layout in $(BUILD), run make final first"; exit 1; }
+	@echo "hold-classes: $(FINAL_DB)"
+	@mkdir -p $(HOLD_CLASSES)
+	@rm -f $(HOLD_CLASSES)/classes.tsv
+	@HOLD_DB=$(FINAL_DB) HOLD_DIR=$(abspath $(HOLD_CLASSES)) \
+		HOLD_EARLIER="tree=$(FLOW_RESULTS)/4_1_cts.odb global-route=$(FLOW_RESULTS)/5_1_grt.odb" \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 HSU_SRAM_VIEWS=$(abspath $(BUILD)/flow)/sram_views \
+		TECH_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		$(call layout_session,scripts/hold_classes.tcl,$(HOLD_CLASSES)/hold_classes.log)
+	@grep '^hold classes:' $(HOLD_CLASSES)/hold_classes.log
+	@grep -q '^hold classes: tables in ' $(HOLD_CLASSES)/hold_classes.log \
+		|| { echo "hold-classes: failed, see $(HOLD_CLASSES)/hold_classes.log"; exit 1; }
