@@ -22,7 +22,9 @@ include tools/tools.mk
 # Sources, as the design description lists them
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2> /dev/null)
 SDC_FILES := $(wildcard sdc/*.sdc) /opt/signoff/sdc.tcl
-FLOW_FILES := $(wildcard flow/*)
+# The layout's own checks and picture are not inputs of its stages.
+FLOW_CHECK_FILES := flow/check_floorplan.tcl flow/check_flow.py flow/flow_checks.tcl flow/picture.tcl
+FLOW_FILES := $(filter-out $(FLOW_CHECK_FILES),$(wildcard flow/*))
 
 comma := ,
 space := $(subst x, ,x)
@@ -52,7 +54,8 @@ help:
 	@echo "  picture     a picture of the routed layout (doc-picture: its copy in doc/)"
 	@echo "  bench       sign-off's design, testbench, coverage and mutant checks"
 	@echo "  check-own   the project's own checks: scan, four-state, idle power, TopMetal2, clocks"
-	@echo "  signoff     the whole sign-off run"
+	@echo "  eco         the raised-clock rounds on the routed base (eco-equiv, eco-floorplan: their checks)"
+	@echo "  signoff     both revisions' whole sign-off runs and own checks (SIGNOFF_FLAGS=--record or --release)"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
 
@@ -159,80 +162,9 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF)
 
 # Hand-off views
-# The views are written from the routed database and GDS that the final stage left, and never run the
-# layout again. Each corner's timing view is written in a session of its own, since a session with
-# several corners loaded gives the fast view the slow corner's clock-to-output times.
-VIEWS := $(BUILD)/views
-VIEW_LOGS := $(VIEWS)/logs
-VIEW_CORNERS := slow typ fast
-VIEW_LIBRARIES_slow = $(SLOW_LIBRARIES)
-VIEW_LIBRARIES_typ = $(TYP_LIBRARIES)
-VIEW_LIBRARIES_fast = $(FAST_LIBRARIES)
-VIEW_SCRIPTS := flow/views_layout.tcl flow/views_timing.tcl flow/scale_spef.py
-EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-TECHNOLOGY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-VIEW_FILES := hsu.gds hsu.lef hsu.v $(foreach corner,$(VIEW_CORNERS),hsu_$(corner).lib hsu_$(corner).spef) \
-	func.sdc scan_shift.sdc hsu.sdc
-
-# Scale factors of the nominal extraction
-# The kit's extraction rules are nominal only, and the router cannot scale an extraction. Write the slow
-# corner's parasitics as the nominal ones with every capacitance times 1.12, and the fast corner's with
-# every capacitance times 0.88, as sign-off does. Resistances stay nominal at all three corners.
-VIEW_RC_slow := 1.12
-VIEW_RC_fast := 0.88
-
-$(VIEW_LOGS)/views.sha256: FORCE
-	@test -s $(FINAL_DB) && test -s $(FINAL_GDS) \
-		|| { echo "views: no routed layout in $(BUILD), run make final first"; exit 1; }
-	$(call write_stamp,$(FINAL_DB) $(FINAL_GDS) $(SDC_FILES) $(VIEW_SCRIPTS) $(EXTRACTION_RULES) $(TECHNOLOGY_LEF) \
-		$(SLOW_LIBRARIES) $(TYP_LIBRARIES) $(FAST_LIBRARIES),)
-
-$(VIEW_LOGS)/layout.done: $(VIEW_LOGS)/views.sha256
-	@echo "views: from $(FINAL_DB)"
-	rm -f $@ $(VIEWS)/views.txt $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_LOGS)/*.log
-	rm -rf $(VIEW_LOGS)/sdc
-
-	@echo "views: abstract, netlist and nominal parasitics"
-	$(call view_session,flow/views_layout.tcl,$(VIEW_LOGS)/layout.log,views: layout views written,\
-		HSU_VIEWS_DB=$(FINAL_DB) HSU_VIEWS_DIR=$(abspath $(VIEWS)) HSU_VIEWS_RULES=$(EXTRACTION_RULES) \
-		HSU_VIEWS_TECH_LEF=$(TECHNOLOGY_LEF))
-
-	@echo "views: capacitances scaled for the slow and fast corners"
-	python3 flow/scale_spef.py --factor $(VIEW_RC_slow) $(VIEWS)/hsu_typ.spef $(VIEWS)/hsu_slow.spef
-	python3 flow/scale_spef.py --factor $(VIEW_RC_fast) $(VIEWS)/hsu_typ.spef $(VIEWS)/hsu_fast.spef
-
-	@echo "views: constraints without the input drivers"
-	mkdir -p $(VIEW_LOGS)/sdc
-	grep -v '^set_driving_cell' sdc/hsu.sdc > $(VIEW_LOGS)/sdc/hsu.sdc
-	! grep -q 'set_driving_cell' $(VIEW_LOGS)/sdc/hsu.sdc
-	! cmp -s sdc/hsu.sdc $(VIEW_LOGS)/sdc/hsu.sdc
-	touch $@
-
-# Timing view of one corner, from the functional mode
-$(VIEWS)/hsu_%.lib: $(VIEW_LOGS)/layout.done
-	@echo "views: timing view of the $* corner"
-	$(call view_session,flow/views_timing.tcl,$(VIEW_LOGS)/$*.log,views: timing view of $* written,\
-		HSU_SDC_DIR=$(abspath $(VIEW_LOGS)/sdc) HSU_VIEWS_DB=$(FINAL_DB) HSU_VIEWS_CORNER=$* \
-		HSU_VIEWS_LIBRARIES="$(VIEW_LIBRARIES_$*)" HSU_VIEWS_SPEF=$(abspath $(VIEWS)/hsu_$*.spef) \
-		HSU_VIEWS_SDC=$(abspath sdc/func.sdc) HSU_VIEWS_MODEL=$(abspath $@))
-
-$(VIEWS)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/hsu_$(corner).lib)
-	cp $(FINAL_GDS) $(VIEWS)/hsu.gds
-	cp sdc/func.sdc sdc/scan_shift.sdc sdc/hsu.sdc $(VIEWS)/
-	cd $(VIEWS) && ls -l $(VIEW_FILES) > views.txt
-
-# Check every view on each call
-# Look at the files each time rather than trust the list, so that a view removed since the last run fails
-# the target and the next call writes them all again.
-.PHONY: views
-views: $(VIEWS)/views.txt
-	@missing=0; \
-	for file in $(VIEW_FILES); do \
-		if [ ! -s $(VIEWS)/$$file ]; then echo "views: $(VIEWS)/$$file is missing or empty"; missing=1; fi; \
-	done; \
-	if [ $$missing -ne 0 ]; then rm -f $< $(VIEW_LOGS)/layout.done; exit 1; fi
-	@echo "views: written into $(VIEWS)"
-	@cd $(VIEWS) && for file in $(VIEW_FILES); do printf '  %-18s %12s bytes\n' $$file $$(stat -c %s $$file); done
+# make views writes the base revision's views into $(BUILD)/views, and make views-156 those of the
+# raised-clock revision into build/hsu_156/views.
+include scripts/views.mk
 
 # Equivalence
 EQUIV := $(BUILD)/equiv
@@ -282,10 +214,21 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
+# Both revisions: the base at 150 MHz, then the last timing-ECO round at 156 MHz. SIGNOFF_FLAGS passes
+# --record or --release to both runs.
+SIGNOFF_156_CONFIG := signoff/hsu_156.toml
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_DEF)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	echo "signoff: base revision, $(SIGNOFF_CONFIG)"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_STAGE=final || status=1; \
+	echo "signoff: raised-clock revision, $(SIGNOFF_156_CONFIG)"; \
+	$(MAKE) --no-print-directory eco eco-floorplan || status=1; \
+	signoff run $(SIGNOFF_156_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-own-156 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed"; fi; \
 	exit $$status
 
 # Layout checks
@@ -329,19 +272,26 @@ doc-picture: picture
 # Continuous integration
 .PHONY: ci
 ci:
-	@echo "ci: 1 of 6, design and bench checks"
+	@echo "ci: 1 of 8, design and bench checks"
 	@$(MAKE) --no-print-directory bench
-	@echo "ci: 2 of 6, layout flow through detailed routing"
+	@echo "ci: 2 of 8, layout flow through detailed routing"
 	@$(MAKE) --no-print-directory route
-	@echo "ci: 3 of 6, routed layout check"
+	@echo "ci: 3 of 8, routed layout check"
 	@$(MAKE) --no-print-directory check-flow
-	@echo "ci: 4 of 6, sign-off constraint checks on the placed design"
+	@echo "ci: 4 of 8, sign-off constraint checks on the placed design"
 	@$(MAKE) --no-print-directory early
-	@echo "ci: 5 of 6, floorplan check"
+	@echo "ci: 5 of 8, floorplan check"
 	@$(MAKE) --no-print-directory check-floorplan
-	@echo "ci: 6 of 6, equivalence of the routed netlist with the RTL"
+	@echo "ci: 6 of 8, equivalence of the routed netlist with the RTL"
 	@$(MAKE) --no-print-directory equiv
+	@echo "ci: 7 of 8, raised-clock rounds on the routed base, through detailed routing"
+	@$(MAKE) --no-print-directory eco eco-floorplan
+	@echo "ci: 8 of 8, equivalence of the last round's netlist with the RTL"
+	@$(MAKE) --no-print-directory eco-equiv
 	@echo "ci: all passed"
 
 # Own checks of the layout
 include scripts/checks.mk
+
+# Timing ECO of the raised clock
+include eco/eco.mk

@@ -26,6 +26,28 @@ tree inside the block. The timing views give the insertion delay from the
 clock pin, which your tree has to balance against the registers that talk to
 the block.
 
+The table gives the insertion delay of the base revision, read from the
+views of its layout at commit 94b1313 (run R16). The figures will be read
+again on the final layout. Each time, in ns, runs from the clock edge at the
+clock pin to the clock pins of the rising-edge registers, with the 5%
+derates of the constraints and the sg13g2_buf_4 that they put on the clock
+pin. Memories and clock gates are left out. Min is the earliest early
+arrival and max the latest late arrival. Mean is the mean over the registers
+of the midpoint between early and late arrival, which is the arrival that
+the port budgets count from. ``clock_insertion.txt`` in the views holds the
+same figures for the revision that the views were made from.
+
+======  ========  =========  ========  ========  ========
+Corner  Clock     Registers  Min       Mean      Max
+======  ========  =========  ========  ========  ========
+slow    core_clk  19,084     2.058     2.454     2.826
+slow    reg_clk   83         0.385     0.415     0.445
+typ     core_clk  19,084     1.357     1.598     1.837
+typ     reg_clk   83         0.244     0.266     0.288
+fast    core_clk  19,084     0.931     1.106     1.297
+fast    reg_clk   83         0.167     0.184     0.202
+======  ========  =========  ========  ========  ========
+
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any
 time, alone or together. The block releases them through its own
 synchronizers. Hold each one low for at least 4 cycles of core_clk and
@@ -64,6 +86,21 @@ Ports                                    Clock     Your budget   150 MHz  156 MH
 
 The raster budget assumes the line-store DMA sits next to the west edge, and
 the head budget the head interface across the die on the east.
+
+The hand-off constraints state each budget against the clock edge at the
+block's clock pin, one file for each mode and corner. The block's own
+constraints count from the register whose clock arrival is nearest the mean,
+and the hand-off constraints add that register's arrival at the corner in. A
+``-max`` delay takes the register's late arrival and a ``-min`` delay its
+early one, as OpenSTA does for a reference pin. An input delay adds the
+arrival and an output delay subtracts it. At the slow corner of the base
+revision (layout of commit 94b1313, run R16) that register is reached at
+2.231061 ns early and 2.677766 ns late on core_clk. The raster inputs then
+read ``-max 5.3444`` (2.66668 + 2.677766) and ``-min 2.2311``, and
+``ras_tready`` reads ``-max -0.0111`` (2.66668 - 2.677766) and ``-min
+-2.2311``. On reg_clk the register is reached at 0.387280 and 0.443385 ns,
+so ``reg_req`` reads ``-max 9.4434`` (9.0 + 0.443385). Each file lists its
+own arrivals and these sums in its first lines.
 
 Pin edges
 ---------
@@ -112,8 +149,12 @@ Hand-off views
 ``make views`` writes the views into ``build/hsu/views/`` from the routed
 database and the GDS that ``make final`` left there. It does not run the
 layout again, and it stops with a message when there is no routed layout. It
-takes about a minute. It exits with 0 only when every file of the table below
-exists and is not empty, and it then lists them with their sizes.
+takes about five and a half minutes with ``-j2 THREADS=2``. It exits with 0
+only when every file of the table below exists and is not empty and every
+constraint file has been read back, and it then lists the files with their
+sizes. ``make views-156`` writes those of the raised-clock revision into
+``build/hsu_156/views/`` from the last ECO round, and stops with a message
+while that round has no routed layout.
 
 ======================================  ============================================================  ==========
 File                                    Contents                                                      Size
@@ -127,8 +168,9 @@ File                                    Contents                                
 ``hsu_fast.lib``                                                                                      each
 ``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 218 MB
 ``hsu_fast.spef``                                                                                     each
-``func.sdc``, ``scan_shift.sdc``,       Constraints of each mode, with the common part in             5 kB
-``hsu.sdc``                             ``hsu.sdc``                                                   together
+``hsu_func_slow.sdc`` and the like,     Constraints of each mode (func, scan_shift) at each corner    13 kB
+one for each mode and corner            (slow, typ, fast), self-contained                             each
+``clock_insertion.txt``                 Clock insertion delay at each corner                          1 kB
 ======================================  ============================================================  ==========
 
 The views were last made from the routed layout of commit 2005f29 (run R16),
@@ -168,10 +210,19 @@ leaves out path exceptions that name ``-through`` or ``-to``, so the
 crossing bounds of ``hsu.sdc`` do not reach the views, which may then be
 tighter than the block.
 
-The constraint files are copies of the block's own. They take their port
-budgets from the SDC procedures of the sign-off installation, for they
-source its ``sdc.tcl`` (``/opt/signoff/sdc.tcl``). Read them where that is
-installed, or put in the budgets of the table above.
+The constraint files are written from the block's own constraints and need
+nothing else than the block's netlist linked in the session that reads them.
+They hold the clocks, uncertainties, derates, input drivers, output loads,
+case analysis and crossing exceptions of their mode, with every object by
+name and every port budget as a plain number against the clock pin, as
+described under Port timing budgets. They end by propagating the clocks. The
+clock arrival differs between corners, so each corner must be timed with its
+own file. Each file is read back in an OpenROAD session of its own with the
+kit's cell and memory LEF and Liberty of its corner, the block's netlist and
+its parasitics. The read fails on any message, such as a name that matches
+nothing or an unknown command, and on any port, named pin or worst slack
+more than 0.5 ps from the slack that the block's own constraints give in the
+session that wrote the file.
 
 The LEF carries no antenna figures for the pins. Put an antenna diode
 (sg13g2_antennanp) next to every gate that a block output drives and next to

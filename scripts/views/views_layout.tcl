@@ -38,7 +38,7 @@ write_verilog -remove_cells $physical $views/hsu.v
 # The layout flow gives each via a tenth of the kit's resistance for its estimates, and the database
 # keeps that value, which the extraction would read.
 set ::env(TECH_LEF) $technology
-source [file join [file dirname [info script]] via_resistance.tcl]
+source $::env(HSU_VIEWS_VIA_RESISTANCE)
 
 # Extract the nominal parasitics
 puts "views: extracting with $rules"

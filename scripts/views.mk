@@ -1,0 +1,187 @@
+# Hand-off views
+
+# Settings
+# The views are written from a routed database and its GDS, and never run the layout again. Each
+# corner's timing view is written in a session of its own, since a session with several corners
+# loaded gives the fast view the slow corner's clock-to-output times.
+VIEW_CORNERS := slow typ fast
+VIEW_LIBRARIES_slow = $(SLOW_LIBRARIES)
+VIEW_LIBRARIES_typ = $(TYP_LIBRARIES)
+VIEW_LIBRARIES_fast = $(FAST_LIBRARIES)
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+TECHNOLOGY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+VIEW_LEFS := $(TECHNOLOGY_LEF) $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(KIT_MEMORIES)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+VIA_RESISTANCE := flow/via_resistance.tcl
+CORNER_PARASITICS := flow/corner_parasitics.tcl
+VIEW_INPUTS = $(SDC_FILES) $(wildcard scripts/views/*.tcl scripts/views/*.py) $(VIA_RESISTANCE) $(CORNER_PARASITICS) \
+	$(EXTRACTION_RULES) $(VIEW_LEFS) $(SLOW_LIBRARIES) $(TYP_LIBRARIES) $(FAST_LIBRARIES)
+VIEW_FILES := hsu.gds hsu.lef hsu.v $(foreach corner,$(VIEW_CORNERS),hsu_$(corner).lib hsu_$(corner).spef) \
+	$(foreach corner,$(VIEW_CORNERS),hsu_func_$(corner).sdc hsu_scan_shift_$(corner).sdc) clock_insertion.txt
+
+# OpenROAD session on the views
+# A session passes only if it exits cleanly and its log holds the script's last message.
+# $(1) script, $(2) log, $(3) last message, $(4) settings in the environment
+define views_openroad_session
+	$(4) openroad -threads $(THREADS) -no_init -exit $(1) > $(2) 2>&1 \
+		|| { tail -n 20 $(2); echo "views: session stopped, see $(2)"; exit 1; }
+	grep -q '^$(3)$$' $(2) || { tail -n 20 $(2); echo "views: session ended early, see $(2)"; exit 1; }
+endef
+
+# Block netlist of the views at one corner
+# $(1) folder, $(2) corner
+views_netlist = HSU_VIEWS_LEFS="$(VIEW_LEFS)" HSU_VIEWS_LIBRARIES="$(VIEW_LIBRARIES_$(2))" \
+	HSU_VIEWS_NETLIST=$(1)/hsu.v HSU_VIEWS_SPEF=$(1)/hsu_$(2).spef
+
+# Layout of the views
+# Every session reads a copy of the routed database, so that a layout run that rewrites it in the
+# meantime can't mix two layouts in one set of views.
+views_database = $(1)/logs/layout.odb
+
+# Abstract, netlist and parasitics
+# The kit's extraction rules are nominal only, and the router cannot scale an extraction. The slow
+# and fast parasitics are the nominal ones with every capacitance times the factor of that corner
+# in the flow's corner parasitics, as sign-off scales its own. Resistances stay nominal.
+# $(1) target, $(2) database, $(3) GDS, $(4) folder
+define write_layout_views
+	@echo "$(1): from $(2)"
+	rm -f $(4)/views.txt $(4)/*.sdc $(addprefix $(4)/,$(VIEW_FILES))
+	rm -f $(4)/logs/*.log $(4)/logs/*.slacks $(4)/logs/*.read_back $(4)/logs/insertion_*.txt
+	rm -rf $(4)/logs/sdc
+	cp $(2) $(call views_database,$(4))
+	cp $(3) $(4)/hsu.gds
+
+	@echo "$(1): abstract, netlist and nominal parasitics"
+	$(call view_session,scripts/views/views_layout.tcl,$(4)/logs/layout.log,views: layout views written,\
+		HSU_VIEWS_DB=$(call views_database,$(4)) HSU_VIEWS_DIR=$(abspath $(4)) HSU_VIEWS_RULES=$(EXTRACTION_RULES) \
+		HSU_VIEWS_TECH_LEF=$(TECHNOLOGY_LEF) HSU_VIEWS_VIA_RESISTANCE=$(abspath $(VIA_RESISTANCE)))
+
+	@echo "$(1): capacitances scaled for the slow and fast corners"
+	for corner in slow fast; do \
+		factor=$$(tclsh scripts/views/rc_factor.tcl $(CORNER_PARASITICS) $$corner) \
+			&& python3 scripts/views/scale_spef.py --factor $$factor $(4)/hsu_typ.spef $(4)/hsu_$$corner.spef \
+			|| exit 1; \
+	done
+
+	@echo "$(1): constraints of the timing views, without the input drivers"
+	mkdir -p $(4)/logs/sdc
+	grep -v '^set_driving_cell' sdc/hsu.sdc > $(4)/logs/sdc/hsu.sdc
+	! grep -q 'set_driving_cell' $(4)/logs/sdc/hsu.sdc
+	! cmp -s sdc/hsu.sdc $(4)/logs/sdc/hsu.sdc
+endef
+
+# Timing view of one corner, from the functional mode
+# $(1) target, $(2) folder, $(3) corner, $(4) core period
+define write_timing_view
+	@echo "$(1): timing view of the $(3) corner"
+	$(call view_session,scripts/views/views_timing.tcl,$(2)/logs/$(3).log,views: timing view of $(3) written,\
+		CORE_PERIOD=$(4) HSU_SDC_DIR=$(abspath $(2)/logs/sdc) HSU_VIEWS_DB=$(call views_database,$(2)) HSU_VIEWS_CORNER=$(3) \
+		HSU_VIEWS_LIBRARIES="$(VIEW_LIBRARIES_$(3))" HSU_VIEWS_SPEF=$(abspath $(2)/hsu_$(3).spef) \
+		HSU_VIEWS_SDC=$(abspath sdc/func.sdc) HSU_VIEWS_MODEL=$(abspath $(2)/hsu_$(3).lib))
+endef
+
+# Hand-off constraints of one mode and corner
+# The session reads the block's own SDC on the netlist and parasitics of the views and writes it
+# again with every object by name and every port budget counted from the clock port. It records the
+# slacks that the read-back has to find, and in the functional mode the clock insertion delay.
+# $(1) target, $(2) database, $(3) folder, $(4) mode, $(5) corner, $(6) core period
+define write_handoff_sdc
+	@echo "$(1): hand-off constraints of $(4) at the $(5) corner"
+	$(call views_openroad_session,scripts/views/handoff_sdc.tcl,$(3)/logs/$(4)_$(5).log,handoff: hand-off constraints written,\
+		CORE_PERIOD=$(6) HSU_SDC_DIR=$(abspath sdc) HSU_VIEWS_DB=$(2) HSU_VIEWS_MODE=$(4) HSU_VIEWS_CORNER=$(5) \
+		HSU_VIEWS_SDC=sdc/$(4).sdc HSU_VIEWS_HANDOFF=$(3)/hsu_$(4)_$(5).sdc HSU_VIEWS_SLACKS=$(3)/logs/$(4)_$(5).slacks \
+		$(if $(filter func,$(4)),HSU_VIEWS_INSERTION=$(3)/logs/insertion_$(5).txt) $(call views_netlist,$(3),$(5)))
+endef
+
+# Read-back of a hand-off SDC
+# A session with only the views loaded reads the SDC, as a team that integrates the block would: the
+# kit's cell and memory LEF and Liberty, the block's netlist and its parasitics. The check fails on
+# any message while the SDC is read, and on any slack that differs from the writing session's.
+# $(1) target, $(2) folder, $(3) mode, $(4) corner
+define read_back_sdc
+	@echo "$(1): reading back hsu_$(3)_$(4).sdc"
+	rm -f $(2)/logs/$(3)_$(4).read_back
+	$(call views_openroad_session,scripts/views/read_back.tcl,$(2)/logs/$(3)_$(4)_read_back.log,read-back: slacks written,\
+		HSU_VIEWS_HANDOFF=$(2)/hsu_$(3)_$(4).sdc HSU_VIEWS_SLACKS=$(2)/logs/$(3)_$(4).slacks \
+		HSU_VIEWS_READ_SLACKS=$(2)/logs/$(3)_$(4)_read_back.slacks $(call views_netlist,$(2),$(4)))
+	python3 scripts/views/check_read_back.py --log $(2)/logs/$(3)_$(4)_read_back.log \
+		--reference $(2)/logs/$(3)_$(4).slacks --result $(2)/logs/$(3)_$(4)_read_back.slacks
+	touch $(2)/logs/$(3)_$(4).read_back
+endef
+
+# Clock insertion delay at each corner
+# $(1) database, $(2) folder
+define write_insertion_table
+	{ echo "# Clock insertion delay of hsu, read from $(patsubst $(CURDIR)/%,%,$(1))"; \
+	  echo "# Generated by scripts/views/handoff_sdc.tcl in the functional mode, do not edit."; \
+	  echo "# Times in ns from the clock edge at the clock port, through the driving cell of the SDC, to the"; \
+	  echo "# clock pins of the rising-edge registers, with the derates of the SDC. Memories and clock gates"; \
+	  echo "# are left out. min is the earliest early arrival, max the latest late arrival, and mean the mean"; \
+	  echo "# of each register's midpoint between its early and late arrival."; \
+	  echo "corner  clock     registers    min   mean    max"; \
+	  cat $(foreach corner,$(VIEW_CORNERS),$(2)/logs/insertion_$(corner).txt); } > $(2)/clock_insertion.txt
+endef
+
+# Check every view on each call
+# Look at the files each time rather than trust the list, so that a view removed since the last run
+# fails the target and the next call writes them all again.
+# $(1) target, $(2) folder
+define check_views
+	@missing=0; \
+	for file in $(VIEW_FILES); do \
+		if [ ! -s $(2)/$$file ]; then echo "$(1): $(2)/$$file is missing or empty"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then rm -f $(2)/views.txt $(2)/logs/layout.done; exit 1; fi
+	@echo "$(1): written into $(2)"
+	@cd $(2) && for file in $(VIEW_FILES); do printf '  %-24s %12s bytes\n' $$file $$(stat -c %s $$file); done
+endef
+
+# Rules of one revision's views
+# $(1) target, $(2) routed database, $(3) GDS, $(4) folder of the views, $(5) core period, $(6) hint
+# when the layout is missing
+define views_rules
+$(4)/logs/views.sha256: FORCE
+	@test -s $(2) && test -s $(3) || { echo "$(1): no routed layout at $(2) and $(3), $(strip $(6))"; exit 1; }
+	$$(call write_stamp,$(2) $(3) $$(VIEW_INPUTS),CORE_PERIOD=$(5))
+
+$(4)/logs/layout.done: $(4)/logs/views.sha256
+	rm -f $$@
+	$$(call write_layout_views,$(1),$(2),$(3),$(4))
+	touch $$@
+
+$(4)/hsu_%.lib: $(4)/logs/layout.done
+	$$(call write_timing_view,$(1),$(4),$$*,$(5))
+
+$(4)/hsu_func_%.sdc: $(4)/logs/layout.done
+	$$(call write_handoff_sdc,$(1),$(2),$(4),func,$$*,$(5))
+
+$(4)/hsu_scan_shift_%.sdc: $(4)/logs/layout.done
+	$$(call write_handoff_sdc,$(1),$(2),$(4),scan_shift,$$*,$(5))
+
+$(4)/logs/func_%.read_back: $(4)/hsu_func_%.sdc
+	$$(call read_back_sdc,$(1),$(4),func,$$*)
+
+$(4)/logs/scan_shift_%.read_back: $(4)/hsu_scan_shift_%.sdc
+	$$(call read_back_sdc,$(1),$(4),scan_shift,$$*)
+
+$(4)/views.txt: $(foreach corner,$(VIEW_CORNERS),$(4)/hsu_$(corner).lib $(4)/hsu_func_$(corner).sdc \
+		$(4)/hsu_scan_shift_$(corner).sdc $(4)/logs/func_$(corner).read_back $(4)/logs/scan_shift_$(corner).read_back)
+	$$(call write_insertion_table,$(2),$(4))
+	cd $(4) && ls -l $(VIEW_FILES) > views.txt
+
+.PHONY: $(1)
+$(1): $(4)/views.txt
+	$$(call check_views,$(1),$(4))
+endef
+
+# Base revision
+$(eval $(call views_rules,views,$(FINAL_DB),$(FINAL_GDS),$(BUILD)/views,6.6667,run make final first))
+
+# Raised-clock revision
+# Its views come from the routed database and GDS of the ECO's last round, or of the round that
+# VIEWS_156_ROUND names. The names are expanded when the rules run, after the ECO's settings are read.
+HSU_156 := build/hsu_156
+VIEWS_156_ROUND ?= $(HSU_156)/round$(or $(ECO_LAST),$(lastword $(sort $(patsubst $(HSU_156)/round%,%,$(wildcard $(HSU_156)/round*)))),1)
+VIEWS_156_DB ?= $(VIEWS_156_ROUND)/hsu.odb
+VIEWS_156_GDS ?= $(VIEWS_156_ROUND)/hsu.gds
+$(eval $(call views_rules,views-156,$$(VIEWS_156_DB),$$(VIEWS_156_GDS),$(HSU_156)/views,6.4103,\
+	finish an ECO round first or name its files with VIEWS_156_DB and VIEWS_156_GDS))
