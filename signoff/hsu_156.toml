@@ -19,13 +19,13 @@ start = "build/hsu/final/hsu.final.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 # Cells touched by all rounds: at most 4% of the frozen database's cells without fill and tap cells.
-# The frozen database holds 335,417 instances, 223,909 of them fill (sg13g2_fill_1 to _8, master type
-# CORE_SPACER) and none a tap cell (CORE_WELLTAP), which leaves 111,508, and 4% of that is 4,460.
-# A rebuilt base changes the count: each round's summary.txt gives it again.
+# The frozen database holds 108,975 cells besides fill (sg13g2_fill_1 to _8, master type CORE_SPACER)
+# and tap cells (CORE_WELLTAP, none on this layout), as each round's summary.txt counts them, and 4%
+# of that is 4,359.
 [[goal]]
 figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 4460
+max = 4359
 
 [[mode]]
 name = "func"
