@@ -2,12 +2,41 @@ Lourmarin-HSU integration notes
 ===============================
 
 Lourmarin-HSU (``hsu``) is delivered as a hard block in IHP SG13G2, in two
-revisions with the same pins and outline. The base revision runs at 150 MHz
-and the raised-clock revision at 156 MHz. Its outline is a rectangle with a
-height of 1.5 times its width, within 7 mm2, and is fixed at RTL freeze. This
+revisions with the same pins, outline and power grid. The base revision runs
+at 150 MHz and the raised-clock revision at 156 MHz. The ports and registers
+themselves are specified in the Lourmarin-HSU interface specification. This
 page tells you what the block expects at its boundary and what it hands you.
-The ports and registers themselves are specified in the Lourmarin-HSU
-interface specification.
+
+Every figure below was read from one of two layouts:
+
+* Base: the routed layout of run R17, built by ``make final`` at commit
+  1ff09ed.
+* Raised: ECO round 1 on that base (run E1), which resized 39 cells and moved
+  6, routed their nets again and kept the base's logic, pins, outline and
+  clock tree.
+
+Where one figure is given, it holds for both.
+
+Outline and core
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 2116.32 um wide and 3175.2 um tall (6.720 mm2), origin at the lower
+       left corner
+   * - Core (standard-cell rows)
+     - (4.8, 7.56) to (2111.52, 3167.64) um, 2106.72 um by 3160.08 um
+       (6.657 mm2)
+   * - Margin from outline to core
+     - 4.8 um on the west and east, 7.56 um on the south and north
+   * - Row height
+     - 3.78 um
+   * - Layers used
+     - Metal1 to TopMetal2, all blocked over the whole outline in the LEF
 
 Clocks and resets
 -----------------
@@ -22,31 +51,29 @@ reg_clk    20 ns                                   40 ns        as core_clk
 
 The two clocks are asynchronous to each other in both modes, and the block
 synchronizes everything that crosses between them. Each clock has its own
-tree inside the block. The timing views give the insertion delay from the
-clock pin, which your tree has to balance against the registers that talk to
-the block.
+tree inside the block. Your tree has to balance the insertion delay below
+against the registers that talk to the block.
 
-The table gives the insertion delay of the base revision, read from the
-views of its layout at commit 94b1313 (run R16). The figures will be read
-again on the final layout. Each time, in ns, runs from the clock edge at the
-clock pin to the clock pins of the rising-edge registers, with the 5%
-derates of the constraints and the sg13g2_buf_4 that they put on the clock
-pin. Memories and clock gates are left out. Min is the earliest early
-arrival and max the latest late arrival. Mean is the mean over the registers
-of the midpoint between early and late arrival, which is the arrival that
-the port budgets count from. ``clock_insertion.txt`` in the views holds the
-same figures for the revision that the views were made from.
+Each time, in ns, runs from the clock edge at the clock pin to the clock pins
+of the rising-edge registers, with the 5% derates of the constraints and the
+sg13g2_buf_4 that they put on the clock pin. Memories and clock gates are
+left out. Min is the earliest early arrival and max the latest late arrival.
+Mean is the mean over the registers of the midpoint between early and late
+arrival, which is the arrival that the port budgets count from. Skew is max
+minus min, so it includes the derates. The figures were read from
+``clock_insertion.txt`` in the views of each revision, and the two revisions
+agree to the last digit, since the ECO round changed no clock cell.
 
-======  ========  =========  ========  ========  ========
-Corner  Clock     Registers  Min       Mean      Max
-======  ========  =========  ========  ========  ========
-slow    core_clk  19,084     2.058     2.454     2.826
-slow    reg_clk   83         0.385     0.415     0.445
-typ     core_clk  19,084     1.357     1.598     1.837
-typ     reg_clk   83         0.244     0.266     0.288
-fast    core_clk  19,084     0.931     1.106     1.297
-fast    reg_clk   83         0.167     0.184     0.202
-======  ========  =========  ========  ========  ========
+======  ========  =========  ======  ======  ======  ======
+Corner  Clock     Registers  Min     Mean    Max     Skew
+======  ========  =========  ======  ======  ======  ======
+slow    core_clk  19,084     1.998   2.258   2.495   0.497
+slow    reg_clk   83         0.416   0.441   0.466   0.050
+typ     core_clk  19,084     1.316   1.468   1.625   0.309
+typ     reg_clk   83         0.271   0.288   0.305   0.034
+fast    core_clk  19,084     0.902   1.016   1.146   0.244
+fast    reg_clk   83         0.190   0.203   0.216   0.026
+======  ========  =========  ======  ======  ======  ======
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any
 time, alone or together. The block releases them through its own
@@ -93,40 +120,114 @@ constraints count from the register whose clock arrival is nearest the mean,
 and the hand-off constraints add that register's arrival at the corner in. A
 ``-max`` delay takes the register's late arrival and a ``-min`` delay its
 early one, as OpenSTA does for a reference pin. An input delay adds the
-arrival and an output delay subtracts it. At the slow corner of the base
-revision (layout of commit 94b1313, run R16) that register is reached at
-2.231061 ns early and 2.677766 ns late on core_clk. The raster inputs then
-read ``-max 5.3444`` (2.66668 + 2.677766) and ``-min 2.2311``, and
-``ras_tready`` reads ``-max -0.0111`` (2.66668 - 2.677766) and ``-min
--2.2311``. On reg_clk the register is reached at 0.387280 and 0.443385 ns,
-so ``reg_req`` reads ``-max 9.4434`` (9.0 + 0.443385). Each file lists its
-own arrivals and these sums in its first lines.
+arrival and an output delay subtracts it.
 
-Pin edges
----------
+At the slow corner of the base revision, that register on core_clk
+(``u_readout.lanes[25].u_lane.port_last$_DFFE_PP0P_``) is reached at 2.144972 ns early
+and 2.370758 ns late. The raster inputs then read ``-max 5.0374``
+(2.66668 + 2.370758) and ``-min 2.1450``, and ``ras_tready`` reads ``-max
+0.2959`` (2.66668 - 2.370758) and ``-min -2.1450``. On reg_clk the register
+is reached at 0.418473 and 0.462523 ns, so ``reg_req`` reads ``-max 9.4625``
+(9.0 + 0.462523) and ``-min 0.4185``. In the raised revision the register
+nearest the mean on core_clk is another one, reached at 2.145046 and
+2.370840 ns, and the raster inputs read ``-max 4.9350`` (2.56412 +
+2.370840). Each file lists its own arrivals and these sums in its first
+lines.
 
-===================================================  ===================================================
-Ports                                                Edge
-===================================================  ===================================================
-``ras_*``                                            West, only at the heights of the 8 bank channels
-``hd_valid``, ``hd_ready``, ``hd_bar``, ``hd_data``  East, one group a lane in lane order, lane 0 south
-``hd_fire``                                          East, in the middle
-``reg_*``                                            South, at the south end of the crossbar strip
-Clocks, resets, ``scan_en``, ``test_mode``           South, in the middle
-``scan_in``, ``scan_out``                            South
-===================================================  ===================================================
+Pins
+----
 
-West and east pins are on Metal3 and Metal5, south pins on Metal2 and
-Metal4. The LEF gives each pin's exact place.
+Every signal pin is a rectangle of 0.2 um along the edge and 0.72 um into the
+block, on the outline. The table counts the pins of the LEF by edge and
+layer. The north edge has no signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - Metal3
+     - 130
+     - ``ras_tdata`` (128), ``ras_tlast``, ``ras_tready``
+   * - West
+     - Metal5
+     - 130
+     - ``ras_tdata`` (128), ``ras_tuser``, ``ras_tvalid``
+   * - East
+     - Metal3
+     - 609
+     - ``hd_valid`` (32), ``hd_ready`` (32), ``hd_bar`` (32), ``hd_data``
+       (512), ``hd_fire[0]``
+   * - East
+     - Metal5
+     - 1
+     - ``hd_fire[1]``
+   * - South
+     - Metal2
+     - 81
+     - ``core_clk``, ``core_rst_n``, ``reg_rst_n``, ``scan_en``, ``reg_req``,
+       ``reg_we``, ``reg_ack``, ``reg_addr`` (5), ``reg_wdata`` (20),
+       ``reg_rdata`` (25), ``scan_in`` (9), ``scan_out`` (15)
+   * - South
+     - Metal4
+     - 34
+     - ``reg_clk``, ``test_mode``, ``reg_addr`` (5), ``reg_wdata`` (12),
+       ``reg_rdata`` (7), ``scan_in`` (7), ``scan_out`` (1)
+
+The raster pins stand between y = 811.86 and 3006.78 um, only at the heights
+of the 8 bank channels. The head pins run from y = 513.24 to 3160.50 um, one
+group a lane in lane order with lane 0 to the south, and the two ``hd_fire``
+pins stand at y = 1826.16 um. On the south edge the clocks, resets,
+``scan_en`` and ``test_mode`` stand between x = 1070.40 and 1097.76 um, the
+register port between x = 919.20 and 1308.00 um at the south end of the
+crossbar strip, and the scan pins are spread from x = 9.12 to 2058.24 um. The
+LEF gives each pin's exact place.
 
 Power
 -----
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. The memories'
 array supply is joined to ``VDD`` inside. The grid is made of Metal1 rails,
-vertical TopMetal1 straps and horizontal TopMetal2 straps, and the TopMetal2
-straps are the block's supply pins in the LEF. Join your grid to them along
-their length.
+vertical TopMetal1 straps and horizontal TopMetal2 straps. The TopMetal2
+straps are the block's supply pins in the LEF, and VDD and VSS alternate
+every 30 um. Join your grid to them along their length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of one net (um)
+     - VDD centers (um)
+     - VSS centers (um)
+   * - Metal1 rails
+     - horizontal, on the rows
+     - 0.44
+     - 7.56
+     - row edges
+     - row edges
+   * - TopMetal1 straps
+     - vertical, y = 10.71 to 3164.49
+     - 3.0
+     - 60
+     - x = 19.8 to 2059.8 (35)
+     - x = 49.8 to 2089.8 (35)
+   * - TopMetal2 straps and LEF pins
+     - horizontal, x = 4.8 to 2111.52
+     - 4.0
+     - 60
+     - y = 22.56 to 3142.56 (53)
+     - y = 52.56 to 3112.56 (52)
+
+Every strap on TopMetal2 is kept at 4 um, under the 5 um above which the
+kit's wide-line spacing rule TM2.bR applies. Each rail is joined to the
+TopMetal1 straps by a stack of one via across, which leaves the Metal2 and
+Metal4 tracks under the straps to the signals. Over each memory six Metal5
+bars of 1.6 um cross its Metal4 supply pins and are joined to TopMetal1.
 
 The block is held to a static IR drop of 3% on each rail with its own
 straps taken as the sources. Drops of the levels add, so your grid's drop
@@ -139,56 +240,82 @@ is wider than 5 um and they run side by side for more than 50 um, as the
 kit's rule TM2.bR asks. The block uses every layer up to TopMetal2, so route
 nothing across it and place nothing inside its outline.
 
+Antennas
+--------
+
+The LEF gives each signal pin its antenna figures: the gate area behind every
+input (0.18 to 3.87 um2), the diffusion area of every output (0.71 um2), and
+the area of the block's own wire and cuts on each layer behind the pin. A
+router that reads them can count the block's side of every net that crosses
+the edge.
+
+Inside the block the router checked antennas after each detailed routing pass
+of the base layout and repaired them. It found 795 nets over the limit after
+the first pass, 57 after the second and 31 after the third, and none after
+the fourth. Most were mended with a short jump to the layer above or by
+routing the net again on other layers, and 3 antenna diodes
+(sg13g2_antennanp) were placed. Its last check, after the repair that
+follows routing, found no net and no pin over the limit. The ECO round of
+the raised revision routed its changes with no antenna repair and no net over
+the limit. Sign-off checks the antennas of the routed layout again with
+the kit's rules.
+
+Fill
+----
+
 The GDS holds no metal or active fill. The block's rows are full of filler
-cells, but the kit's density rules were not checked on the block, so draw the
-fill, and check density, in your own run over the chip.
+cells (sg13g2_fill_1 to sg13g2_fill_8), but the kit's density rules were not
+checked on the block, and this stays open. Draw the fill, and check density,
+in your own run over the chip.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/hsu/views/`` from the routed
-database and the GDS that ``make final`` left there. It does not run the
-layout again, and it stops with a message when there is no routed layout. It
-takes about five and a half minutes with ``-j2 THREADS=2``. It exits with 0
-only when every file of the table below exists and is not empty and every
-constraint file has been read back, and it then lists the files with their
-sizes. ``make views-156`` writes those of the raised-clock revision into
-``build/hsu_156/views/`` from the last ECO round, and stops with a message
-while that round has no routed layout.
+``make views`` writes the base revision's views into ``build/hsu/views/``
+from the routed database and the GDS that ``make final`` left there.
+``make views-156`` writes those of the raised revision into
+``build/hsu_156/views/`` from the last ECO round. Neither runs the layout
+again, and each stops with a message when its layout is missing. Each takes
+about ten minutes with ``THREADS=3``. Each exits with 0 only when every file
+of the table below exists and is not empty and every constraint file has
+been read back, and it then lists the files with their sizes.
 
 ======================================  ============================================================  ==========
 File                                    Contents                                                      Size
 ======================================  ============================================================  ==========
-``hsu.gds``                             Layout, with the cells and memories merged in                 161.2 MB
-``hsu.lef``                             Outline and pins, with every layer that the block uses        0.56 MB
-                                        blocked over the whole outline
-``hsu.v``                               Netlist of the routed design, scan chains included, without   17.3 MB
+``hsu.gds``                             Layout, with the cells and memories merged in                 158.5 MB
+``hsu.lef``                             Outline, pins and their antenna figures, with every layer     0.56 MB
+                                        that the block uses blocked over the whole outline
+``hsu.v``                               Netlist of the routed design, scan chains included, without   17.2 MB
                                         the fill cells
-``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.1 MB
+``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.0 MB
 ``hsu_fast.lib``                                                                                      each
-``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 218 MB
+``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 216 MB
 ``hsu_fast.spef``                                                                                     each
 ``hsu_func_slow.sdc`` and the like,     Constraints of each mode (func, scan_shift) at each corner    13 kB
 one for each mode and corner            (slow, typ, fast), self-contained                             each
 ``clock_insertion.txt``                 Clock insertion delay at each corner                          1 kB
 ======================================  ============================================================  ==========
 
-The views were last made from the routed layout of commit 2005f29 (run R16),
-the layout that sign-off run S05 judged. Their slow view gives core_clk a
-minimum period of 6.55 ns against its 6.6667 ns, and reg_clk one of 4.22 ns.
-At the typical corner the figures are 4.10 and 2.75 ns, and at the fast
-corner 2.76 and 1.92 ns.
-
-======  ======================  ======================  ==================
-Corner  Cells                   Memories                Parasitics
-======  ======================  ======================  ==================
-slow    slow_1p08V_125C         slow_1p08V_125C         capacitance x 1.12
-typ     typ_1p20V_25C           typ_1p20V_25C           nominal
-fast    fast_1p32V_m40C         fast_1p32V_m55C         capacitance x 0.88
-======  ======================  ======================  ==================
+======  ===========================  ======================  ==================
+Corner  Cells                        Memories                Parasitics
+======  ===========================  ======================  ==================
+slow    slow_1p08V_125C, rev. 0.1.3  slow_1p08V_125C         capacitance x 1.12
+typ     typ_1p20V_25C, rev. 0.1.3    typ_1p20V_25C           nominal
+fast    fast_1p32V_m40C, rev. 0.1.3  fast_1p32V_m55C         capacitance x 0.88
+======  ===========================  ======================  ==================
 
 The kit has no fast memory view at -40 C, so the fast view pairs the cells
 at -40 C with the memories at -55 C.
+
+The cells are timed with revision 0.1.3 of the kit's standard-cell Liberty,
+the copy that comes with the layout flow's platform and that the flow and
+sign-off read. The PDK itself now holds revision 0.1.4, whose tables differ.
+On these layouts 0.1.4 gave the ports up to 0.19 ns less hold slack than
+sign-off (``hd_ready[9]`` at the fast corner read -0.027 ns in the base and
+-0.040 ns in the raised revision), and it left the raised revision -0.040 ns
+of setup at the slow corner. Time the block's netlist with revision 0.1.3 when you use
+the hand-off constraints. The memories' Liberty is the PDK's.
 
 The kit's extraction rules are nominal only, so only ``hsu_typ.spef`` is an
 extraction of its own. It takes each via's resistance from the kit's
@@ -208,7 +335,15 @@ mode. ``scan_en`` and ``test_mode`` are held at 0 there and have no arcs,
 while the scan ports keep theirs at the functional clock. The model writer
 leaves out path exceptions that name ``-through`` or ``-to``, so the
 crossing bounds of ``hsu.sdc`` do not reach the views, which may then be
-tighter than the block.
+tighter than the block. The minimum periods that the views give are these.
+
+======  ===============================  ===============================  =============
+Corner  core_clk, base (6.6667 ns)       core_clk, raised (6.4103 ns)     reg_clk (20 ns)
+======  ===============================  ===============================  =============
+slow    6.39 ns                          6.28 ns                          3.94 ns
+typ     3.88 ns                          3.81 ns                          2.58 ns
+fast    2.52 ns                          2.52 ns                          1.84 ns
+======  ===============================  ===============================  =============
 
 The constraint files are written from the block's own constraints and need
 nothing else than the block's netlist linked in the session that reads them.
@@ -218,16 +353,46 @@ name and every port budget as a plain number against the clock pin, as
 described under Port timing budgets. They end by propagating the clocks. The
 clock arrival differs between corners, so each corner must be timed with its
 own file. Each file is read back in an OpenROAD session of its own with the
-kit's cell and memory LEF and Liberty of its corner, the block's netlist and
-its parasitics. The read fails on any message, such as a name that matches
+cell and memory LEF and Liberty of its corner, the block's netlist and its
+parasitics. The read fails on any message, such as a name that matches
 nothing or an unknown command, and on any port, named pin or worst slack
 more than 0.5 ps from the slack that the block's own constraints give in the
-session that wrote the file.
+session that wrote the file. All 12 files passed, each with 1,070 slacks
+compared.
 
-The LEF carries no antenna figures for the pins. Put an antenna diode
-(sg13g2_antennanp) next to every gate that a block output drives and next to
-every block input before your global routing, or nets that cross the edge
-can break the antenna rule in the GDS while your own check passes.
+The table compares the worst slack at the ports (clock ports left out) that
+the functional hand-off constraints give on the views' netlist and
+parasitics with sign-off's timing of the same layout, in ns. Hold agrees
+within 0.004 ns, the views being the higher. At the slow corner the views'
+setup slack is 0.021 ns lower, and over the whole block the views give
+0.273 ns against sign-off's 0.298 ns in the base revision and 0.135 ns
+against 0.162 ns in the raised one. The two sessions share the netlist, the
+Liberty and the constraints but not the extraction, which is the likely cause.
+It was not traced further.
+
+======  =====  =============  =====================  =====================
+Corner  Check  Port           Base, views/sign-off   Raised, views/sign-off
+======  =====  =============  =====================  =====================
+slow    setup  hd_ready[6]    0.585 / 0.606          0.465 / 0.486
+slow    hold   scan_in[15]    0.317 / 0.316          0.317 / 0.316
+typ     setup  hd_ready[6]    1.560 / 1.572          1.439 / 1.451
+typ     hold   hd_ready[9]    0.176 / 0.172          0.176 / 0.172
+fast    setup  hd_ready[6]    2.110 / 2.116          1.989 / 1.996
+fast    hold   hd_ready[9]    0.088 / 0.086          0.088 / 0.086
+======  =====  =============  =====================  =====================
+
+What was not checked
+--------------------
+
+* The hand-off constraint files were read only in OpenROAD. No other timer
+  has read them.
+* The timing views (``hsu_*.lib``) were not timed against sign-off. Only
+  their minimum periods were read, and they leave out the crossing bounds.
+* The views' parasitics are an extraction of their own and not sign-off's,
+  which shows in the slow-corner setup figures above.
+* The block's metal and active density, since no fill is drawn.
+* The IR drop figure rests on the memories' abstract view and typical power
+  data.
 
 What you provide
 ----------------

@@ -5,16 +5,27 @@
 # corner's timing view is written in a session of its own, since a session with several corners
 # loaded gives the fast view the slow corner's clock-to-output times.
 VIEW_CORNERS := slow typ fast
-VIEW_LIBRARIES_slow = $(SLOW_LIBRARIES)
-VIEW_LIBRARIES_typ = $(TYP_LIBRARIES)
-VIEW_LIBRARIES_fast = $(FAST_LIBRARIES)
+
+# Libraries of each corner
+# Take the cells' Liberty from the flow's platform (revision 0.1.3), since the layout flow and
+# sign-off time the block with that copy. The kit's own copy (0.1.4) has other tables, and on the
+# same layout gave the ports up to 0.19 ns less hold slack than sign-off. The memory's Liberty is the
+# kit's, the same file as the copy that sign-off reads.
+PLATFORM_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_LIBRARIES_slow = $(PLATFORM_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_LIBRARIES_typ = $(PLATFORM_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_LIBRARIES_fast = $(PLATFORM_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 TECHNOLOGY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 VIEW_LEFS := $(TECHNOLOGY_LEF) $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(KIT_MEMORIES)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 VIA_RESISTANCE := flow/via_resistance.tcl
 CORNER_PARASITICS := flow/corner_parasitics.tcl
 VIEW_INPUTS = $(SDC_FILES) $(wildcard scripts/views/*.tcl scripts/views/*.py) $(VIA_RESISTANCE) $(CORNER_PARASITICS) \
-	$(EXTRACTION_RULES) $(VIEW_LEFS) $(SLOW_LIBRARIES) $(TYP_LIBRARIES) $(FAST_LIBRARIES)
+	$(EXTRACTION_RULES) $(VIEW_LEFS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBRARIES_$(corner)))
 VIEW_FILES := hsu.gds hsu.lef hsu.v $(foreach corner,$(VIEW_CORNERS),hsu_$(corner).lib hsu_$(corner).spef) \
 	$(foreach corner,$(VIEW_CORNERS),hsu_func_$(corner).sdc hsu_scan_shift_$(corner).sdc) clock_insertion.txt
 
