@@ -827,3 +827,27 @@ buffer or move cells on at most 4% of the instances, is proved equal to the
 frozen RTL, and is signed off under its own configuration ``hsu_156``. Every
 budget above is a fraction of the period and scales with it, and the idle
 power limit holds in both revisions.
+
+The rounds start from the routed base database that ``make final`` builds at
+commit 1ff09ed (``build/hsu/flow/results/ihp-sg13g2/hsu/base/6_final.odb``,
+with its DEF in ``build/hsu/final/hsu.final.def``). The base RTL and scripts
+stay as they are, so that ``make final`` rebuilds that database exactly.
+Each round is a script in ``eco/`` that ``make eco`` applies to a copy of the
+database before it, and its results stand in ``build/hsu_156/roundN``.
+
+The 4% budget is counted in instances of the frozen database without filler
+and tap cells, 108,975 on this base (the 20 memories included), so at most
+4,359 instances may be touched. Every instance that a round adds, removes,
+resizes or moves counts, summed over all rounds, and one that is both resized
+and moved counts twice, as sign-off's frozen check counts it. Each round
+writes its own count and the running total into its ``summary.txt``, and
+``signoff/hsu_156.toml`` holds the total as a goal.
+
+Round 1 is planned from the worst paths of the base at 6.4103 ns. Only setup
+at the slow corner comes within 0.1 ns of failing there: the lanes' head-data
+registers and the mask unit's address registers. The round repairs setup at
+the slow corner to a guard band of 0.13 ns in the flow's view, the 0.1 ns
+wanted at sign-off plus the 0.031 ns by which sign-off read an endpoint below
+the flow on the R16 layout, a few cells at a time. It repairs hold only where
+it falls below the base's own worst, and it leaves every other path as the
+base has it.
