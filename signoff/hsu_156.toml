@@ -27,6 +27,10 @@ figure = "eco_cells_touched"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 4359
 
+# Power from the workload run at the raised period, which the testbench takes as a plusarg
+[power]
+workload = "test=workload,seed=1 +period_ns=6.4103"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
