@@ -168,3 +168,23 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - 1, 1
      - 0, 0
      - 2.10, 2.10
+   * - R17
+     - R16 with the pair moved as a whole, then moved up 0.01 um (both taken
+       back), then with the pairs 4 um apart and the hold repair to 0.1 ns only
+       into the memories (1ff09ed)
+     - final
+     - +0.272 (sign-off +0.298)
+     - 0
+     - +0.286 and fast +0.088 (sign-off +0.086)
+     - 22, 5, 0
+     - 0
+     - 2.08
+   * - E1
+     - R17 at 6.4103 ns, ECO round 1: 39 cells resized, 6 moved (1ff09ed)
+     - round 1, routed
+     - +0.135 (sign-off +0.162)
+     - 0
+     - +0.286 and fast +0.076 (sign-off +0.086)
+     - not reported by the incremental route
+     - 0
+     - 2.08
