@@ -832,6 +832,9 @@ The rounds start from the routed base database that ``make final`` builds at
 commit 1ff09ed (``build/hsu/flow/results/ihp-sg13g2/hsu/base/6_final.odb``,
 with its DEF in ``build/hsu/final/hsu.final.def``). The base RTL and scripts
 stay as they are, so that ``make final`` rebuilds that database exactly.
+Three builds of that commit (sign-off run S06 records them) gave the same DEF
+byte for byte, and a layout comparison of two of their GDS files found no
+difference.
 Each round is a script in ``eco/`` that ``make eco`` applies to a copy of the
 database before it, and its results stand in ``build/hsu_156/roundN``.
 
