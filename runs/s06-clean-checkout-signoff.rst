@@ -88,7 +88,8 @@ Raised revision, 156 MHz
 ------------------------
 
 The ECO round in the clone gave the same touched cells as the main build (39
-resized, 6 moved), and ``make eco-floorplan`` found every memory where the
+resized, 6 moved), the round's DEF is byte-identical to the main build's and
+``strmcmp`` finds their GDS equal, and ``make eco-floorplan`` found every memory where the
 base has it. The first ``signoff run signoff/hsu_156.toml`` of the clone then
 failed its power check and could not judge the IR drop::
 
