@@ -1,24 +1,7 @@
 # Hold buffers by endpoint class
 
-# Read settings from the environment
-proc hold_setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default ne ""} {
-    return $default
-  }
-  puts "hold classes: $name is not set"
-  exit 1
-}
-
-proc hold_file {path} {
-  if {![file isfile $path]} {
-    puts "hold classes: $path is missing"
-    exit 1
-  }
-  return $path
-}
+# Settings, files and libraries of the own checks' sessions
+source [file join [file dirname [info script]] layout_session.tcl]
 
 # List the hold buffers, which the repairs name holdN
 proc hold_buffer_names {block} {
@@ -34,21 +17,21 @@ proc hold_buffer_names {block} {
 # Write the hold buffer names of an earlier stage, when called for that alone
 # A session reads one database only, so each earlier stage is read by a session of its own.
 if {[info exists ::env(HOLD_NAMES_OF)]} {
-  read_db [hold_file $::env(HOLD_NAMES_OF)]
-  set channel [open [hold_setting HOLD_NAMES_TO] w]
+  read_db [check_file $::env(HOLD_NAMES_OF)]
+  set channel [open [check_setting HOLD_NAMES_TO] w]
   puts $channel [join [hold_buffer_names [ord::get_db_block]] \n]
   close $channel
   exit 0
 }
 
 # Name the inputs and the output folder
-set routed_db [hold_file [hold_setting HOLD_DB]]
-set folder [file normalize [hold_setting HOLD_DIR]]
-set platform [hold_setting PLATFORM_DIR]
-set views [hold_setting HSU_SRAM_VIEWS]
-set sdc_dir [hold_setting HSU_SDC_DIR]
-set earlier [hold_setting HOLD_EARLIER none]
-set last_stage [hold_setting HOLD_LAST_STAGE routed]
+set routed_db [check_file [check_setting HOLD_DB]]
+set folder [file normalize [check_setting HOLD_DIR]]
+set platform [check_setting PLATFORM_DIR]
+set views [check_setting HSU_SRAM_VIEWS]
+set sdc_dir [check_setting HSU_SDC_DIR]
+set earlier [check_setting HOLD_EARLIER none]
+set last_stage [check_setting HOLD_LAST_STAGE routed]
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 file mkdir $folder
 puts "hold classes: $routed_db"
@@ -61,10 +44,10 @@ if {$earlier ne "none"} {
     lassign [split $entry =] stage database
     set list_file [file join $folder names_$stage.txt]
     file delete $list_file
-    set ::env(HOLD_NAMES_OF) [hold_file $database]
+    set ::env(HOLD_NAMES_OF) [check_file $database]
     set ::env(HOLD_NAMES_TO) $list_file
     exec [info nameofexecutable] -no_init -exit [info script] >@ stdout 2>@ stderr
-    set channel [open [hold_file $list_file]]
+    set channel [open [check_file $list_file]]
     set names [split [string trim [read $channel]] \n]
     close $channel
     set count 0
@@ -84,10 +67,10 @@ lappend stages $last_stage
 # Read the libraries of both corners and the routed design
 set memory RM_IHPSG13_1P_256x64_c2_bm_bist
 define_corners slow fast
-read_liberty -corner slow [hold_file $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-read_liberty -corner slow [hold_file $views/${memory}_slow_1p08V_125C.lib]
-read_liberty -corner fast [hold_file $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-read_liberty -corner fast [hold_file $views/${memory}_fast_1p32V_m55C.lib]
+read_liberty -corner slow [check_file $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+read_liberty -corner slow [check_file $views/${memory}_slow_1p08V_125C.lib]
+read_liberty -corner fast [check_file $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+read_liberty -corner fast [check_file $views/${memory}_fast_1p32V_m55C.lib]
 read_db $routed_db
 set block [ord::get_db_block]
 
@@ -106,7 +89,7 @@ puts "hold classes: [llength $buffers] hold buffers"
 
 # Read the extracted parasitics of each corner, as the routed repair reads them
 # The via resistances come from the technology LEF named in TECH_LEF.
-hold_file [hold_setting TECH_LEF]
+check_file [check_setting TECH_LEF]
 source $platform/setRC.tcl
 source [file join $flow_dir via_resistance.tcl]
 source [file join $flow_dir corner_parasitics.tcl]
@@ -311,7 +294,7 @@ proc endpoint_class {pin} {
 
 # Write the endpoint table
 set classes {memory_data memory_address memory_control scan_shift port register clock_gate other}
-set margin [hold_setting HOLD_MARGIN 0.1]
+set margin [check_setting HOLD_MARGIN 0.1]
 set all_states [linsert $states 0 extracted estimated]
 set columns [list endpoint class buffers start]
 foreach state $all_states {
