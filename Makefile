@@ -176,23 +176,22 @@ $(STAMPS)/route_netlist.sha256: $(ROUTE_DB) FORCE
 $(ROUTE_NETLIST): $(STAMPS)/route_netlist.sha256
 	$(call write_layout_netlist,$(ROUTE_DB),$@)
 
-$(STAMPS)/equiv.sha256: $(ROUTE_NETLIST) FORCE
-	$(call write_stamp,$(ROUTE_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$(LANE_NOZZLES))
+# Proof of a netlist against the RTL
+# $(1) target name, $(2) netlist, $(3) proof folder, $(4) stamp, $(5) other inputs of the stamp,
+# $(6) the file whose rule writes the netlist
+define equivalence_rules
+$(4): $(6) FORCE
+	$$(call write_stamp,$(2) $(5) $$(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$$(LANE_NOZZLES))
 
-$(EQUIV)/route/passed: $(STAMPS)/equiv.sha256
-	@echo "equiv: $(ROUTE_NETLIST) against the RTL"
-	rm -f $@
-	$(call prove_equivalence,$(ROUTE_NETLIST),$(EQUIV)/route,$(SYNTH)/stages)
-	touch $@
+$(3)/passed: $(4)
+	@echo "$(1): $(2) against the RTL"
+	rm -f $$@
+	$$(call prove_equivalence,$(2),$(3),$$(SYNTH)/stages)
+	touch $$@
+endef
 
-$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$(LANE_NOZZLES))
-
-$(EQUIV)/synth/passed: $(STAMPS)/equiv_synth.sha256
-	@echo "equiv: $(SYNTH_NETLIST) against the RTL"
-	rm -f $@
-	$(call prove_equivalence,$(SYNTH_NETLIST),$(EQUIV)/synth,$(SYNTH)/stages)
-	touch $@
+$(eval $(call equivalence_rules,equiv,$(ROUTE_NETLIST),$(EQUIV)/route,$(STAMPS)/equiv.sha256,$(SYNTH_NETLIST),$(ROUTE_NETLIST)))
+$(eval $(call equivalence_rules,equiv,$(SYNTH_NETLIST),$(EQUIV)/synth,$(STAMPS)/equiv_synth.sha256,,$(SYNTH_NETLIST)))
 
 .PHONY: equiv equiv-synth
 equiv: $(EQUIV)/route/passed

@@ -68,14 +68,7 @@ eco: $(ECO)/round$(ECO_LAST)/hsu.gds
 # Equivalence of the last round
 ECO_NETLIST := $(ECO)/round$(ECO_LAST)/hsu.v
 
-$(ECO_STAMPS)/equiv.sha256: $(ECO)/round$(ECO_LAST)/hsu.gds FORCE
-	$(call write_stamp,$(ECO_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.yaml tools/remove_port.py,LANE_NOZZLES=$(LANE_NOZZLES))
-
-$(ECO)/equiv/passed: $(ECO_STAMPS)/equiv.sha256
-	@echo "eco-equiv: $(ECO_NETLIST) against the RTL"
-	rm -f $@
-	$(call prove_equivalence,$(ECO_NETLIST),$(ECO)/equiv,$(SYNTH)/stages)
-	touch $@
+$(eval $(call equivalence_rules,eco-equiv,$(ECO_NETLIST),$(ECO)/equiv,$(ECO_STAMPS)/equiv.sha256,$(SYNTH_NETLIST),$(ECO)/round$(ECO_LAST)/hsu.gds))
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO)/equiv/passed
