@@ -26,6 +26,9 @@ TYP_LIBRARIES := $(KIT_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 FAST_LIBRARIES := $(KIT_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+# Repair steps of the timing-ECO rounds, in the router's own options
+ECO_REPAIR := tools/eco_repair.tcl
+
 # Synthesis
 # $(1) output folder
 define synthesize
