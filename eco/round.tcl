@@ -3,6 +3,7 @@
 set eco_round $::env(ECO_ROUND)
 set eco_dir $::env(ECO_DIR)
 set eco_flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $::env(ECO_REPAIR)
 file mkdir $eco_dir
 
 # List the cells that count against the change budget, all but fill and tap cells
@@ -119,9 +120,66 @@ proc eco_timing {stage} {
   return $figures
 }
 
+# List the endpoints near failing at each scene, setup within 0.3 ns and hold within 0.1 ns
+# The lists give the flow's side of the comparison with sign-off's slacks, from which the guard
+# bands are set.
+proc eco_endpoints {stage} {
+  global eco_dir
+  set path [file join $eco_dir endpoints.tsv]
+  if {![file exists $path]} {
+    set channel [open $path w]
+    puts $channel [join {stage scene check endpoint slack} \t]
+  } else {
+    set channel [open $path a]
+  }
+  set count 0
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    foreach {side check window} {max setup 0.3 min hold 0.1} {
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max $window -format end -digits 4]
+      foreach line [split $text \n] {
+        if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> endpoint slack]} {
+          puts $channel [join [list $stage $scene $check $endpoint $slack] \t]
+          incr count
+        }
+      }
+    }
+  }
+  close $channel
+  puts "eco: $count endpoints near failing listed for $stage"
+}
+
 proc eco_time {} {
   global eco_clock
   return [expr {[clock seconds] - $eco_clock}]
+}
+
+# Extract the layout and read its parasitics at each scene
+# A second-library scene reads the SPEF of its corner, with the same capacitance factor as
+# flow/corner_parasitics.tcl gives that corner.
+proc eco_parasitics {} {
+  global eco_dir
+  set folder [file join $eco_dir parasitics]
+  hsu_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules $folder
+  set seconds [lsearch -all -inline [lmap scene [sta::scenes] {$scene name}] *_second]
+  if {![llength $seconds]} {
+    return
+  }
+  set factors {slow 1.12 fast 0.88}
+  set nominal [file join $folder nominal.spef]
+  write_spef $nominal
+  foreach scene $seconds {
+    set factor [dict get $factors [string range $scene 0 end-7]]
+    set scaled [file join $folder $scene.spef]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $factor PF/" $nominal > $scaled
+    if {[exec grep -m1 {^\*C_UNIT} $scaled] ne "*C_UNIT $factor PF"} {
+      error "eco: $scaled did not take the factor $factor"
+    }
+    read_spef -corner $scene $scaled
+    puts "eco: scene $scene read $scaled, capacitance times $factor"
+    file delete $scaled
+  }
+  file delete $nominal
 }
 
 # Read the previous database with the raised clock and the corners' parasitics, and open the edits
@@ -131,9 +189,28 @@ proc eco_start {} {
   puts "eco: round $eco_round from $::env(ECO_START_DB)"
 
   # Read the libraries of both corners
-  define_corners {*}$::env(CORNERS)
+  # With ECO_SECOND_CELLS, each corner is timed a second time with that folder's standard-cell
+  # Liberty, as the scene CORNER_second, so that no repair for one revision breaks the other.
+  set libraries [dict create]
   foreach corner $::env(CORNERS) {
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
+    dict set libraries $corner $::env([string toupper $corner]_LIB_FILES)
+  }
+  if {[info exists ::env(ECO_SECOND_CELLS)]} {
+    foreach corner $::env(CORNERS) {
+      set files {}
+      foreach library $::env([string toupper $corner]_LIB_FILES) {
+        if {[string match sg13g2_stdcell_* [file tail $library]]} {
+          set library [file join $::env(ECO_SECOND_CELLS) [file tail $library]]
+          puts "eco: scene ${corner}_second reads $library"
+        }
+        lappend files $library
+      }
+      dict set libraries ${corner}_second $files
+    }
+  }
+  define_corners {*}[dict keys $libraries]
+  dict for {corner files} $libraries {
+    foreach library $files {
       read_liberty -corner $corner $library
     }
   }
@@ -171,8 +248,9 @@ proc eco_start {} {
   puts "eco: $kept clock tree cells kept"
 
   source [file join $eco_flow_dir corner_parasitics.tcl]
-  hsu_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules [file join $eco_dir parasitics]
+  eco_parasitics
   set eco_before [eco_timing before]
+  eco_endpoints before
 
   # Record the cells of the start, and read those of the frozen database
   # Round 1 starts from the frozen database, so its list of start cells serves every later round.
@@ -272,9 +350,10 @@ proc eco_finish {setup_guard} {
   check_placement
 
   # Time the new extraction
-  hsu_corner_parasitics $::env(PLATFORM_DIR)/rcx_patterns.rules [file join $eco_dir parasitics]
+  eco_parasitics
   file delete -force [file join $eco_dir parasitics]
   set after [eco_timing after]
+  eco_endpoints after
 
   # List the cells touched by this round, and by all rounds against the frozen database
   set now [eco_cells]

@@ -12,16 +12,14 @@ eco_start
 # 0.031 ns below the flow at one endpoint (u_mask.address[1][1], flow +0.077, sign-off +0.046) and up
 # to 0.059 ns above it at others. Aim the flow at 0.13 ns, so that every path keeps 0.1 ns at sign-off.
 set setup_guard 0.13
-repair_timing -setup -setup_margin $setup_guard -few_cells -skip_pin_swap -skip_remap -skip_gate_cloning \
-  -skip_buffer_removal -skip_cell_moves -skip_placing_again -skip_last_gasp
+eco_repair_setup $setup_guard
 
 # Repair hold back to the base's own worst slack
 # Faster setup paths can lose hold at their ends. Aim at the worst hold slack that the round started
 # with, and only at ends below it, so that no other end gets padding.
 set hold_keep [expr {floor(1000 * [dict get $eco_before fast hold_wns]) / 1000}]
 puts "eco: hold repaired to $hold_keep ns"
-repair_timing -hold -hold_margin $hold_keep -hold_missed_only -skip_pin_swap -skip_remap \
-  -skip_gate_cloning -skip_cell_moves -skip_placing_again
+eco_repair_hold $hold_keep
 
 # Repair slew and load limits
 repair_design
