@@ -858,6 +858,15 @@ def choose(paths, design, structural=False):
     return worst
 
 
+def fact_failing(facts, side, design):
+    failing = {}
+    for fact_side, role, port, value, end, start in facts["slack"]:
+        if fact_side == side and value < 0:
+            name = classify_fact(side, role, port, end, start, design)
+            failing[name] = failing.get(name, 0) + 1
+    return failing
+
+
 def fact_worst(facts, side, design):
     worst, unclassified = {}, []
     for fact_side, role, port, value, end, start in facts["slack"]:
@@ -925,16 +934,17 @@ def analyse(folder, mode, check, corner_dir, inputs, periods, work, timeout):
     compare(label, kind, summary, facts, own, signoff_paths, design, periods[mode])
     rows = []
     worst = choose(own, design)
+    failing = fact_failing(facts, kind, design)
     for key, title, always in CLASSES:
         if key not in worst:
             if always:
-                rows.append({"key": key, "title": title, "path": None})
+                rows.append({"key": key, "title": title, "path": None, "failing": failing.get(key, 0)})
             continue
         path = worst[key]
         held = held_by_signoff(path, signoff_paths)
         rows.append({"key": key, "title": title, "path": path, "shown": held or path,
                      "source": "sign-off report" if held else "own report on sign-off's parasitics",
-                     "limit": limit_line(path, kind, design)})
+                     "limit": limit_line(path, kind, design), "failing": failing.get(key, 0)})
     return {"label": label, "mode": mode, "corner": os.path.basename(corner_dir), "check": name,
             "rows": rows, "unclassified": unclassified, "worst": facts["worst"][kind]}
 
@@ -947,21 +957,22 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
-def render_table(result, margin):
+def render_table(result, margin, near_only):
     out = heading(f"{result['mode']}, {result['corner']}, {result['check']}", "~")
-    out += [".. list-table::", "   :header-rows: 1", "   :widths: 14 7 20 20 31 8", "",
-            "   * - Class", "     - Slack (ns)", "     - Startpoint", "     - Endpoint",
+    out += [".. list-table::", "   :header-rows: 1", "   :widths: 14 7 6 18 18 29 8", "",
+            "   * - Class", "     - Slack (ns)", "     - Failing ends", "     - Startpoint", "     - Endpoint",
             "     - Limited by", "     - Source"]
     near = []
     for row in result["rows"]:
         path = row["path"]
         if path is None:
-            out += [f"   * - {row['title']}", "     - none", "     - ", "     - ",
+            out += [f"   * - {row['title']}", "     - none", f"     - {row['failing']}", "     - ", "     - ",
                     "     - No path of this class is timed for this check.", "     - own report"]
             continue
         if path.slack < margin:
             near.append(f"{row['title']} ({path.slack:.4f} ns)")
-        out += [f"   * - {row['title']}", f"     - {path.slack:.4f}", f"     - {literal(path.start)}",
+        out += [f"   * - {row['title']}", f"     - {path.slack:.4f}", f"     - {row['failing']}",
+                f"     - {literal(path.start)}",
                 f"     - {literal(path.end_port or path.end_pin)}", f"     - {row['limit']}",
                 f"     - {row['source']}"]
     out.append("")
@@ -976,16 +987,18 @@ def render_table(result, margin):
     else:
         out += ["Every endpoint of sign-off's slack table fits one of these classes.", ""]
     out += heading(f"Path excerpts, {result['mode']} {result['check']}", "^")
-    for row in result["rows"]:
-        if row["path"] is None:
-            continue
+    shown = [row for row in result["rows"] if row["path"] is not None
+             and (not near_only or row["path"].slack < margin)]
+    if not shown:
+        out += [f"No class is within {margin:g} ns of failing, so no path is shown.", ""]
+    for row in shown:
         out += [f"{row['title'][0].upper()}{row['title'][1:]} ({row['source']})::", ""]
         out += ["    " + line.rstrip() for line in excerpt(row["shown"], row["path"])]
         out.append("")
     return out
 
 
-def render(runs, margin, command):
+def render(runs, margin, command, near_only):
     out = heading("Worst paths by class", "=")
     out += ["The tables below give the worst path of each path class in the timing reports of a sign-off run, "
             "setup at the slow corner and hold at the fast corner, in the functional and the scan shift mode. "
@@ -1004,13 +1017,14 @@ def render(runs, margin, command):
             f"distance from each driver to the next pin of the path. A net counts as long when its pins span "
             f"{micrometres(LONG_NET)} or more (half the perimeter of their bounding box), and the wire share "
             "of a path is the delay of its long nets together with their drivers. The slacks are those of "
-            "the reports, and the sums in the limit column are rounded to 10 ps.", ""]
+            "the reports, and the sums in the limit column are rounded to 10 ps. The failing ends are the "
+            "endpoints of that class with negative slack in sign-off's slack table.", ""]
     out += [f"Regenerate with ``{command}``.", ""]
     for run in runs:
         out += heading(f"Core clock at {run['period']:.4f} ns ({os.path.relpath(run['folder'])})", "-")
         out += [run["record"], ""]
         for result in run["results"]:
-            out += render_table(result, margin)
+            out += render_table(result, margin, near_only)
     return "\n".join(out).rstrip() + "\n"
 
 
@@ -1058,6 +1072,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="slack in ns below which a class is listed")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for each session")
     parser.add_argument("--keep", action="store_true", help="keep the session folders")
+    parser.add_argument("--near-only", action="store_true",
+                        help="show the path excerpts only of the classes within the margin")
     options = parser.parse_args()
 
     try:
@@ -1101,9 +1117,10 @@ def main():
 
         command = " ".join(["python3", "scripts/path_table.py"] + [os.path.relpath(os.path.abspath(folder))
                                                                     for folder in options.folders]
-                           + ["--out", options.out])
+                           + ["--out", options.out] + (["--margin", f"{options.margin:g}"] if options.margin != 0.1 else [])
+                           + (["--near-only"] if options.near_only else []))
         with open(options.out, "w") as handle:
-            handle.write(render(runs, options.margin, command))
+            handle.write(render(runs, options.margin, command, options.near_only))
         say(f"wrote {options.out}")
         for run in runs:
             for result in run["results"]:
