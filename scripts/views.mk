@@ -1,31 +1,38 @@
 # Hand-off views
 
 # Settings
-# The views are written from a routed database and its GDS, and never run the layout again. Each
-# corner's timing view is written in a session of its own, since a session with several corners
-# loaded gives the fast view the slow corner's clock-to-output times.
+# The views are written from a routed database, its DEF and its GDS, and never run the layout
+# again. Each corner's timing view is written in a session of its own, since a session with several
+# corners loaded gives the fast view the slow corner's clock-to-output times.
 VIEW_CORNERS := slow typ fast
 
 # Libraries of each corner
-# Take the cells' Liberty from the flow's platform (revision 0.1.3), since the layout flow and
-# sign-off time the block with that copy. The kit's own copy (0.1.4) has other tables, and on the
-# same layout gave the ports up to 0.19 ns less hold slack than sign-off. The memory's Liberty is the
-# kit's, the same file as the copy that sign-off reads.
-PLATFORM_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-VIEW_LIBRARIES_slow = $(PLATFORM_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The cells' Liberty is the kit's own copy (revision 0.1.4), which a chip team times the block with.
+# VIEW_CELLS=0.1.3 takes the flow platform's copy instead, the revision that release 1.0 was closed
+# on. The memory's Liberty is the kit's, the same file as the copy that sign-off reads.
+VIEW_CELLS ?= 0.1.4
+VIEW_CELL_LIBERTY_0.1.3 := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEW_CELL_LIBERTY_0.1.4 := $(KIT_CELLS)/lib
+VIEW_CELL_LIBERTY = $(or $(VIEW_CELL_LIBERTY_$(VIEW_CELLS)),$(error VIEW_CELLS is 0.1.3 or 0.1.4, not $(VIEW_CELLS)))
+VIEW_LIBRARIES_slow = $(VIEW_CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBRARIES_typ = $(PLATFORM_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
+VIEW_LIBRARIES_typ = $(VIEW_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-VIEW_LIBRARIES_fast = $(PLATFORM_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+VIEW_LIBRARIES_fast = $(VIEW_CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+# Extraction and abstracts
+# The routed DEF names the platform's generated vias, so the extraction reads it with the platform's
+# LEF files, as the layout flow and sign-off do. The sessions that link the netlist read the kit's.
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+LAYOUT_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 TECHNOLOGY_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 VIEW_LEFS := $(TECHNOLOGY_LEF) $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(KIT_MEMORIES)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 VIA_RESISTANCE := flow/via_resistance.tcl
 CORNER_PARASITICS := flow/corner_parasitics.tcl
 VIEW_INPUTS = $(SDC_FILES) $(wildcard scripts/views/*.tcl scripts/views/*.py) $(VIA_RESISTANCE) $(CORNER_PARASITICS) \
-	$(EXTRACTION_RULES) $(VIEW_LEFS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBRARIES_$(corner)))
+	$(EXTRACTION_RULES) $(LAYOUT_LEFS) $(VIEW_LEFS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBRARIES_$(corner)))
 VIEW_FILES := hsu.gds hsu.lef hsu.v $(foreach corner,$(VIEW_CORNERS),hsu_$(corner).lib hsu_$(corner).spef) \
 	$(foreach corner,$(VIEW_CORNERS),hsu_func_$(corner).sdc hsu_scan_shift_$(corner).sdc) clock_insertion.txt
 
@@ -44,27 +51,36 @@ views_netlist = HSU_VIEWS_LEFS="$(VIEW_LEFS)" HSU_VIEWS_LIBRARIES="$(VIEW_LIBRAR
 	HSU_VIEWS_NETLIST=$(1)/hsu.v HSU_VIEWS_SPEF=$(1)/hsu_$(2).spef
 
 # Layout of the views
-# Every session reads a copy of the routed database, so that a layout run that rewrites it in the
-# meantime can't mix two layouts in one set of views.
+# Every session reads a copy of the routed database or DEF, so that a layout run that rewrites them
+# in the meantime can't mix two layouts in one set of views.
 views_database = $(1)/logs/layout.odb
+views_def = $(1)/logs/layout.def
 
 # Abstract, netlist and parasitics
-# The kit's extraction rules are nominal only, and the router cannot scale an extraction. The slow
-# and fast parasitics are the nominal ones with every capacitance times the factor of that corner
-# in the flow's corner parasitics, as sign-off scales its own. Resistances stay nominal.
-# $(1) target, $(2) database, $(3) GDS, $(4) folder
+# OpenROAD extracts the nominal parasitics from the routed DEF, as sign-off extracts its own, and
+# gives the same file as sign-off. The layout tool's own extraction of the same layout moved slacks
+# at the slow corner by up to 0.15 ns. The kit's extraction rules are nominal only, so the slow and
+# fast parasitics are the nominal ones with every capacitance times the factor of that corner in
+# the flow's corner parasitics, as sign-off scales its own. Resistances stay nominal.
+# $(1) target, $(2) database, $(3) GDS, $(4) folder, $(5) DEF
 define write_layout_views
-	@echo "$(1): from $(2)"
+	@echo "$(1): from $(2) and $(5)"
 	rm -f $(4)/views.txt $(4)/*.sdc $(addprefix $(4)/,$(VIEW_FILES))
 	rm -f $(4)/logs/*.log $(4)/logs/*.slacks $(4)/logs/*.read_back $(4)/logs/insertion_*.txt
 	rm -rf $(4)/logs/sdc
 	cp $(2) $(call views_database,$(4))
+	cp $(5) $(call views_def,$(4))
 	cp $(3) $(4)/hsu.gds
 
-	@echo "$(1): abstract, netlist and nominal parasitics"
+	@echo "$(1): abstract and netlist"
 	$(call view_session,scripts/views/views_layout.tcl,$(4)/logs/layout.log,views: layout views written,\
-		HSU_VIEWS_DB=$(call views_database,$(4)) HSU_VIEWS_DIR=$(abspath $(4)) HSU_VIEWS_RULES=$(EXTRACTION_RULES) \
-		HSU_VIEWS_TECH_LEF=$(TECHNOLOGY_LEF) HSU_VIEWS_VIA_RESISTANCE=$(abspath $(VIA_RESISTANCE)))
+		HSU_VIEWS_DB=$(call views_database,$(4)) HSU_VIEWS_DIR=$(abspath $(4)))
+
+	@echo "$(1): nominal parasitics"
+	$(call views_openroad_session,scripts/views/views_parasitics.tcl,$(4)/logs/parasitics.log,views: parasitics written,\
+		HSU_VIEWS_DEF=$(call views_def,$(4)) HSU_VIEWS_LAYOUT_LEFS="$(LAYOUT_LEFS)" HSU_VIEWS_RULES=$(EXTRACTION_RULES) \
+		HSU_VIEWS_TECH_LEF=$(TECHNOLOGY_LEF) HSU_VIEWS_VIA_RESISTANCE=$(abspath $(VIA_RESISTANCE)) \
+		HSU_VIEWS_SPEF=$(4)/hsu_typ.spef)
 
 	@echo "$(1): capacitances scaled for the slow and fast corners"
 	for corner in slow fast; do \
@@ -94,11 +110,11 @@ endef
 # The session reads the block's own SDC on the netlist and parasitics of the views and writes it
 # again with every object by name and every port budget counted from the clock port. It records the
 # slacks that the read-back has to find, and in the functional mode the clock insertion delay.
-# $(1) target, $(2) database, $(3) folder, $(4) mode, $(5) corner, $(6) core period
+# $(1) target, $(2) database, $(3) folder, $(4) mode, $(5) corner, $(6) core period, $(7) DEF
 define write_handoff_sdc
 	@echo "$(1): hand-off constraints of $(4) at the $(5) corner"
 	$(call views_openroad_session,scripts/views/handoff_sdc.tcl,$(3)/logs/$(4)_$(5).log,handoff: hand-off constraints written,\
-		CORE_PERIOD=$(6) HSU_SDC_DIR=$(abspath sdc) HSU_VIEWS_DB=$(2) HSU_VIEWS_MODE=$(4) HSU_VIEWS_CORNER=$(5) \
+		CORE_PERIOD=$(6) HSU_SDC_DIR=$(abspath sdc) HSU_VIEWS_DB=$(2) HSU_VIEWS_DEF=$(7) HSU_VIEWS_MODE=$(4) HSU_VIEWS_CORNER=$(5) \
 		HSU_VIEWS_SDC=sdc/$(4).sdc HSU_VIEWS_HANDOFF=$(3)/hsu_$(4)_$(5).sdc HSU_VIEWS_SLACKS=$(3)/logs/$(4)_$(5).slacks \
 		$(if $(filter func,$(4)),HSU_VIEWS_INSERTION=$(3)/logs/insertion_$(5).txt) $(call views_netlist,$(3),$(5)))
 endef
@@ -148,25 +164,26 @@ endef
 
 # Rules of one revision's views
 # $(1) target, $(2) routed database, $(3) GDS, $(4) folder of the views, $(5) core period, $(6) hint
-# when the layout is missing
+# when the layout is missing, $(7) routed DEF
 define views_rules
 $(4)/logs/views.sha256: FORCE
-	@test -s $(2) && test -s $(3) || { echo "$(1): no routed layout at $(2) and $(3), $(strip $(6))"; exit 1; }
-	$$(call write_stamp,$(2) $(3) $$(VIEW_INPUTS),CORE_PERIOD=$(5))
+	@test -s $(2) && test -s $(3) && test -s $(7) \
+		|| { echo "$(1): no routed layout at $(2), $(3) and $(7), $(strip $(6))"; exit 1; }
+	$$(call write_stamp,$(2) $(3) $(7) $$(VIEW_INPUTS),CORE_PERIOD=$(5))
 
 $(4)/logs/layout.done: $(4)/logs/views.sha256
 	rm -f $$@
-	$$(call write_layout_views,$(1),$(2),$(3),$(4))
+	$$(call write_layout_views,$(1),$(2),$(3),$(4),$(7))
 	touch $$@
 
 $(4)/hsu_%.lib: $(4)/logs/layout.done
 	$$(call write_timing_view,$(1),$(4),$$*,$(5))
 
 $(4)/hsu_func_%.sdc: $(4)/logs/layout.done
-	$$(call write_handoff_sdc,$(1),$(2),$(4),func,$$*,$(5))
+	$$(call write_handoff_sdc,$(1),$(2),$(4),func,$$*,$(5),$(7))
 
 $(4)/hsu_scan_shift_%.sdc: $(4)/logs/layout.done
-	$$(call write_handoff_sdc,$(1),$(2),$(4),scan_shift,$$*,$(5))
+	$$(call write_handoff_sdc,$(1),$(2),$(4),scan_shift,$$*,$(5),$(7))
 
 $(4)/logs/func_%.read_back: $(4)/hsu_func_%.sdc
 	$$(call read_back_sdc,$(1),$(4),func,$$*)
@@ -184,15 +201,13 @@ $(1): $(4)/views.txt
 	$$(call check_views,$(1),$(4))
 endef
 
-# Base revision
-$(eval $(call views_rules,views,$(FINAL_DB),$(FINAL_GDS),$(BUILD)/views,6.6667,run make final first))
-
-# Raised-clock revision
-# Its views come from the routed database and GDS of the ECO's last round, or of the round that
-# VIEWS_156_ROUND names. The names are expanded when the rules run, after the ECO's settings are read.
-HSU_156 := build/hsu_156
-VIEWS_156_ROUND ?= $(HSU_156)/round$(or $(ECO_LAST),$(lastword $(sort $(patsubst $(HSU_156)/round%,%,$(wildcard $(HSU_156)/round*)))),1)
-VIEWS_156_DB ?= $(VIEWS_156_ROUND)/hsu.odb
-VIEWS_156_GDS ?= $(VIEWS_156_ROUND)/hsu.gds
-$(eval $(call views_rules,views-156,$$(VIEWS_156_DB),$$(VIEWS_156_GDS),$(HSU_156)/views,6.4103,\
-	finish an ECO round first or name its files with VIEWS_156_DB and VIEWS_156_GDS))
+# Views of both revisions
+# Each revision's views come from the routed database, DEF and filled GDS of its last ECO round.
+# The names are expanded when the rules run, after the ECO's settings are read.
+views_round = $(1)/round$(lastword $(2))
+$(eval $(call views_rules,views,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.odb,\
+	$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.filled.gds,build/hsu_150/views,6.6667,\
+	run make eco-150 and make fill first,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.def))
+$(eval $(call views_rules,views-156,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.odb,\
+	$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.filled.gds,build/hsu_156/views,6.4103,\
+	run make eco-156 and make fill first,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.def))

@@ -2,8 +2,6 @@
 
 set database $::env(HSU_VIEWS_DB)
 set views $::env(HSU_VIEWS_DIR)
-set rules $::env(HSU_VIEWS_RULES)
-set technology $::env(HSU_VIEWS_TECH_LEF)
 
 # Read the routed database
 puts "views: reading $database"
@@ -15,8 +13,9 @@ puts "views: writing $views/hsu.lef"
 write_abstract_lef -bloat_occupied_layers $views/hsu.lef
 
 # Find the physical-only cells
-# Fill, spacers, taps and antenna cells, and any other cell without a signal pin, stay out of the netlist.
-set physical_classes {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP*}
+# Fill, spacers and taps, and any other cell without a signal pin, stay out of the netlist. The antenna
+# diodes stay in, since the parasitics connect them and sign-off times their pin load.
+set physical_classes {COVER COVER_BUMP RING PAD_SPACER CORE_FEEDTHROUGH CORE_SPACER CORE_WELLTAP ENDCAP*}
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -34,15 +33,4 @@ puts "views: [llength $physical] physical-only cell types left out of the netlis
 puts "views: writing $views/hsu.v"
 write_verilog -remove_cells $physical $views/hsu.v
 
-# Restore the cut resistances
-# The layout flow gives each via a tenth of the kit's resistance for its estimates, and the database
-# keeps that value, which the extraction would read.
-set ::env(TECH_LEF) $technology
-source $::env(HSU_VIEWS_VIA_RESISTANCE)
-
-# Extract the nominal parasitics
-puts "views: extracting with $rules"
-extract_parasitics -ext_model_file $rules
-puts "views: writing $views/hsu_typ.spef"
-write_spef $views/hsu_typ.spef
 puts "views: layout views written"
