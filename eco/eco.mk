@@ -58,50 +58,61 @@ $(1)/round$(2)/hsu.gds: $(1)/stamps/round$(2).sha256
 	cp $(call eco_results,$(1),$(2))/6_final.def $(1)/round$(2)/hsu.def
 	cp $(call eco_results,$(1),$(2))/6_final.gds $(1)/round$(2)/hsu.gds
 	cat $(1)/round$(2)/summary.txt
+
+$(1)/round$(2)/classes.txt: $(1)/round$(2)/hsu.gds scripts/eco_classes.tcl
+	@echo "eco: $(1) round $(2) cells by path class"
+	ECO_CLASSES_DIR=$(abspath $(1)/round$(2)) $$(call layout_session,scripts/eco_classes.tcl,$(1)/round$(2)/classes.log)
+	grep -q '^eco classes: done' $(1)/round$(2)/classes.log \
+		|| { echo "eco: no class table for $(1) round $(2), see $(1)/round$(2)/classes.log"; exit 1; }
+	sed -n 's/^eco classes: count //p' $(1)/round$(2)/classes.log > $$@
+	cat $$@
 endef
 
 # Checks of a revision's last round
 # Its netlist is proved against the RTL, its memories stand where the base's stand, and the own checks
-# run on it at the revision's period.
-# $(1) target suffix, $(2) revision folder, $(3) last round, $(4) period
+# run on it at the revision's period. Its GDS gets the density fill (make fill-150, fill-156).
+# $(1) target suffix, $(2) revision folder, $(3) rounds, $(4) period
 define eco_checks
-$$(eval $$(call equivalence_rules,eco-equiv-$(1),$(2)/round$(3)/hsu.v,$(2)/equiv,$(2)/stamps/equiv.sha256,$$(SYNTH_NETLIST),$(2)/round$(3)/hsu.gds))
+$$(eval $$(call equivalence_rules,eco-equiv-$(1),$(2)/round$(lastword $(3))/hsu.v,$(2)/equiv,$(2)/stamps/equiv.sha256,$$(SYNTH_NETLIST),$(2)/round$(lastword $(3))/hsu.gds))
 
-.PHONY: eco-$(1) eco-equiv-$(1) eco-floorplan-$(1) check-own-$(1)
-eco-$(1): $(2)/round$(3)/hsu.gds
-	@echo "eco: round $(3) is the last, in $(2)/round$(3)"
+.PHONY: eco-$(1) eco-equiv-$(1) eco-floorplan-$(1) fill-$(1) check-own-$(1)
+eco-$(1): $(foreach round,$(3),$(2)/round$(round)/classes.txt)
+	@echo "eco: round $(lastword $(3)) is the last, in $(2)/round$(lastword $(3))"
 
 eco-equiv-$(1): $(2)/equiv/passed
 
-eco-floorplan-$(1): $(2)/round$(3)/hsu.gds $$(FINAL_DEF)
-	@echo "eco-floorplan: $(2)/round$(3)/hsu.def against $$(FINAL_DEF)"
+eco-floorplan-$(1): $(2)/round$(lastword $(3))/hsu.gds $$(FINAL_DEF)
+	@echo "eco-floorplan: $(2)/round$(lastword $(3))/hsu.def against $$(FINAL_DEF)"
 	@mkdir -p $(2)/check
-	@HSU_DEF=$$(abspath $(2)/round$(3)/hsu.def) HSU_BASE_DEF=$$(abspath $$(FINAL_DEF)) \
+	@HSU_DEF=$$(abspath $(2)/round$(lastword $(3))/hsu.def) HSU_BASE_DEF=$$(abspath $$(FINAL_DEF)) \
 		HSU_NETLIST=$$(abspath $$(SYNTH_NETLIST)) FLOW_HOME=$$(FLOW_HOME) \
 		openroad -no_init -exit flow/check_floorplan.tcl > $(2)/check/floorplan.log 2>&1; status=$$$$?; \
 		grep '^check:' $(2)/check/floorplan.log; \
 		grep -q '^check: pass memories_as_base' $(2)/check/floorplan.log || status=1; \
 		if [ $$$$status -ne 0 ]; then echo "eco-floorplan: failed, see $(2)/check/floorplan.log"; exit 1; fi
 
-$$(eval $$(call stage_views,eco$(1),$(2)/round$(3)/hsu.odb))
+$$(eval $$(call stage_views,eco$(1),$(2)/round$(lastword $(3))/hsu.odb))
+
+fill-$(1): $(2)/round$(lastword $(3))/hsu.filled.gds
 
 check-own-$(1): eco-$(1)
 	$$(MAKE) --no-print-directory check-own OWN_CHECKS=$(2)/checks CHECK_STAGE=eco$(1) \
-		TM2_LAYOUT=$(2)/round$(3)/hsu.gds CHECK_ENV=CORE_PERIOD=$(4) CHECK_BENCH_ARGS=+period_ns=$(4)
+		TM2_LAYOUT=$(2)/round$(lastword $(3))/hsu.gds CHECK_ENV=CORE_PERIOD=$(4) CHECK_BENCH_ARGS=+period_ns=$(4)
 endef
 
 # Base revision
 $(eval $(call eco_round,$(ECO_150),1,eco/base_round1.tcl,$(ECO_150_PERIOD),$(FINAL_DB),$(FINAL_DEF),ECO_SECOND_CELLS=$(ECO_SECOND_CELLS)))
-$(eval $(call eco_checks,150,$(ECO_150),$(lastword $(ECO_150_ROUNDS)),$(ECO_150_PERIOD)))
+$(eval $(call eco_checks,150,$(ECO_150),$(ECO_150_ROUNDS),$(ECO_150_PERIOD)))
 
 # Raised-clock revision
 # Round 1 is that of release 1.0, repaired against the platform's cell Liberty alone.
 $(eval $(call eco_round,$(ECO_156),1,eco/round1.tcl,$(ECO_156_PERIOD),$(FINAL_DB),$(FINAL_DEF)))
 $(eval $(call eco_round,$(ECO_156),2,eco/round2.tcl,$(ECO_156_PERIOD),$(ECO_156)/round1/hsu.odb,$(ECO_156)/round1/hsu.gds,ECO_SECOND_CELLS=$(ECO_SECOND_CELLS)))
-$(eval $(call eco_checks,156,$(ECO_156),$(lastword $(ECO_156_ROUNDS)),$(ECO_156_PERIOD)))
+$(eval $(call eco_checks,156,$(ECO_156),$(ECO_156_ROUNDS),$(ECO_156_PERIOD)))
 
 # Both revisions
-.PHONY: eco eco-equiv eco-floorplan
+.PHONY: eco eco-equiv eco-floorplan fill
 eco: eco-150 eco-156
 eco-equiv: eco-equiv-150 eco-equiv-156
 eco-floorplan: eco-floorplan-150 eco-floorplan-156
+fill: fill-150 fill-156

@@ -6,8 +6,8 @@ eco_start
 # Repair setup at the slow corner to the guard band, on both cell libraries
 # On the kit's cell Liberty (revision 0.1.4) the head-data registers of lanes 8 and 29 miss setup by
 # up to 0.014 ns. At the 76 ends under 0.15 ns at sign-off, the flow read setup from 0.046 ns below
-# to 0.093 ns above sign-off, the most on the crossbar's long buffered nets, whose loads the flow
-# takes at their nominal capacitance and sign-off at the top of the library's range. Aim at 0.1 ns,
+# to 0.093 ns above sign-off, the most on the crossbar's long buffered nets, whose capacitance the
+# flow's extraction puts lower than sign-off's. Aim at 0.1 ns,
 # and fail the round where an end keeps less than the spread itself. The lane ends, which bind after
 # the repair, read lower in the flow than at sign-off.
 set setup_aim 0.1

@@ -1,5 +1,6 @@
 # Lourmarin-HSU base revision, the timing-ECO round on the release 1.0 layout
 include = ["signoff/hsu.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
+name = "hsu_150-$cells"
 design = "design.json"
 patience = 4
 

@@ -1,5 +1,6 @@
 # Lourmarin-HSU raised-clock (156 MHz) sign-off configuration
 include = ["signoff/hsu_156.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
+name = "hsu_156-$cells"
 design = "design.json"
 patience = 4
 
