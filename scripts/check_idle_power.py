@@ -14,6 +14,7 @@ import netlist  # noqa: E402
 
 LIMIT_PCT = 15.0
 LEAST_ANNOTATED_PCT = 95.0
+TIME_UNITS_NS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
 class PowerError(Exception):
@@ -33,19 +34,17 @@ def run(command, log, what, environment=None):
 
 
 # Activity probe
-# Bind a probe into the testbench that starts the activity record when the run starts polling,
-# which is where the testbench's idle and workload windows begin, and keeps it to the end of the run.
+# Bind a probe into the testbench that records the whole run from time zero and prints when it ends.
+# The window is cut from that record afterwards, because the state at its start must be known.
 def write_probe(path, top):
     text = f"""// Activity record of a testbench run
 
-module power_probe (input bit polling);
+module power_probe;
   string file_name;
 
-  // Record from the start of the window
+  // Record from the start of the run
   initial begin
     if (!$value$plusargs("activity=%s", file_name)) file_name = "activity.vcd";
-    wait (polling === 1'b1);
-    $display("POWER start %0.3f", $realtime);
     $dumpfile(file_name);
     $dumpvars(0, {top}.dut);
   end
@@ -53,10 +52,94 @@ module power_probe (input bit polling);
   final $display("POWER end %0.3f", $realtime);
 endmodule
 
-bind {top} power_probe probe (.polling(polling));
+bind {top} power_probe probe ();
 """
     with open(path, "w") as handle:
         handle.write(text)
+
+
+# Window of a run
+# The testbench prints the start and end of the stretch that a run stands for, rounded to the
+# nanosecond. An end that rounds past the end of the run is taken at the end of the run.
+def run_window(text, name, run_end_ns):
+    found = {}
+    for edge in ("start", "end"):
+        values = re.findall(rf"^FIGURE {name}_{edge}_ns (\S+)\s*$", text, re.M)
+        if len(values) != 1:
+            raise PowerError(f"the {name} run printed {len(values)} FIGURE {name}_{edge}_ns lines, expected one")
+        found[edge] = float(values[0])
+    start_ns, end_ns = found["start"], found["end"]
+    if end_ns > run_end_ns:
+        if end_ns - run_end_ns >= 1.0:
+            raise PowerError(f"the {name} window ends at {end_ns:.0f} ns, after the run ({run_end_ns:.3f} ns)")
+        end_ns = run_end_ns
+    if not 0.0 <= start_ns < end_ns:
+        raise PowerError(f"the {name} window from {start_ns} to {end_ns} ns is empty")
+    return start_ns, end_ns
+
+
+# Activity over a window
+# The cut record dumps every signal's value at the window's start at time zero and keeps the later
+# changes, shifted back by the start. The power tool takes a record's span from its first to its
+# last time stamp, so the window's length is always written last, even with no change there.
+# Changes at exactly the start belong to the starting state and are not counted as transitions.
+def cut_activity(source, target, start_ns, end_ns):
+    header = []
+    state = {}
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            header.append(line)
+            if line.startswith("$enddefinitions"):
+                break
+        else:
+            raise PowerError(f"{source} has no end of definitions")
+        scale = re.search(r"\$timescale\s+(\d+)\s*([munpf]?s)\s+\$end", "".join(header))
+        if not scale:
+            raise PowerError(f"{source} has no time scale that can be read")
+        unit_ns = int(scale.group(1)) * TIME_UNITS_NS[scale.group(2)]
+        start = round(start_ns / unit_ns)
+        end = round(end_ns / unit_ns)
+        writer.writelines(header)
+
+        def write_start():
+            writer.write("#0\n$dumpvars\n")
+            for code, value in state.items():
+                writer.write(f"{value}{code}\n" if len(value) == 1 else f"{value} {code}\n")
+            writer.write("$end\n")
+
+        started = False
+        time = 0
+        for number, line in enumerate(reader, len(header) + 1):
+            first = line[:1]
+            if first == "#":
+                time = int(line[1:])
+                if time > end:
+                    break
+                if not started and time > start:
+                    write_start()
+                    started = True
+                if started:
+                    writer.write(f"#{time - start}\n")
+            elif first and first in "01xXzZ":
+                if started:
+                    writer.write(line)
+                else:
+                    state[line[1:].strip()] = first
+            elif first and first in "bBrR":
+                if started:
+                    writer.write(line)
+                else:
+                    value, code = line.split()
+                    state[code] = value
+            elif line.strip() in ("$dumpvars", "$dumpall", "$end", ""):
+                continue
+            else:
+                raise PowerError(f"{source} line {number} cannot be read: {line.strip()[:60]}")
+        if not started:
+            write_start()
+        if time != end or not started:
+            writer.write(f"#{end - start}\n")
+    return len(state)
 
 
 def power_table(text):
@@ -64,9 +147,10 @@ def power_table(text):
     for line in text.splitlines():
         match = re.match(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
         if match:
-            rows[match.group(1)] = [float(value) for value in match.groups()[1:]]
-    if "Total" not in rows:
-        raise PowerError("report_power gave no total")
+            rows[match.group(1)] = [float(value) * 1e3 for value in match.groups()[1:]]
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Total"):
+        if group not in rows:
+            raise PowerError(f"report_power gave no {group} row")
     return rows
 
 
@@ -81,6 +165,7 @@ def main():
     parser.add_argument("--workload", default="+test=workload +seed=1")
     parser.add_argument("--simulator", required=True,
                         help="command that takes a file list and then the plusargs of a run")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
@@ -106,27 +191,37 @@ def main():
             for path in arguments.models + [copy] + bench["files"] + [probe]:
                 handle.write(os.path.abspath(path) + "\n")
 
-        # Run both and measure each
+        # Drop the parasitics of an earlier layout
+        spef = os.path.join(arguments.work, "hsu.spef")
+        if os.path.exists(spef):
+            os.remove(spef)
+
+        # Run both and measure each over the window that it marks
         results = {}
         for name, plusargs in (("idle", arguments.idle), ("workload", arguments.workload)):
+            record = os.path.join(arguments.work, f"{name}.run.vcd")
             activity = os.path.join(arguments.work, f"{name}.vcd")
-            if os.path.exists(activity):
-                os.remove(activity)
-            command = shlex.split(arguments.simulator) + [files] + shlex.split(plusargs) + [f"+activity={activity}"]
+            for path in (record, activity):
+                if os.path.exists(path):
+                    os.remove(path)
+            command = shlex.split(arguments.simulator) + [files] + shlex.split(plusargs) + [f"+activity={record}"]
             text = run(command, os.path.join(arguments.work, f"{name}.log"),
                        f"running {plusargs} on the netlist with its activity recorded")
             lines = text.splitlines()
             if not any(line.strip() == "BENCH PASS" for line in lines) or any("BENCH FAIL" in line for line in lines):
                 raise PowerError(f"the {name} run did not pass on the netlist, see {arguments.work}/{name}.log")
-            start = re.search(r"POWER start (\S+)", text)
-            end = re.search(r"POWER end (\S+)", text)
-            if not start or not end or not os.path.isfile(activity):
+            end = re.search(r"^POWER end (\S+)", text, re.M)
+            if not end or not os.path.isfile(record):
                 raise PowerError(f"the {name} run left no activity record")
-            start_ns, end_ns = float(start.group(1)), float(end.group(1))
-            print(f"power: {name} window {start_ns:.0f} to {end_ns:.0f} ns", flush=True)
+            run_end_ns = float(end.group(1))
+            start_ns, end_ns = run_window(text, name, run_end_ns)
+            print(f"power: {name} run ends at {run_end_ns:.3f} ns, window {start_ns:.3f} to {end_ns:.3f} ns", flush=True)
+            signals = cut_activity(record, activity, start_ns, end_ns)
+            print(f"power: {name} activity of {signals} signals cut to the window in {activity}", flush=True)
             environment = dict(os.environ, CHECK_DEF=arguments.layout, CHECK_SDC=" ".join(arguments.sdc),
-                               CHECK_ACTIVITY=activity, CHECK_SCOPE=f"{bench['top']}/dut")
-            report = run(["openroad", "-no_init", "-exit", os.path.join(os.path.dirname(__file__), "power.tcl")],
+                               CHECK_SPEF=spef, CHECK_ACTIVITY=activity, CHECK_SCOPE=f"{bench['top']}/dut")
+            report = run(["openroad", "-no_init", "-threads", str(arguments.threads), "-exit",
+                          os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")],
                          os.path.join(arguments.work, f"{name}.power.log"), f"power of the {name} run at typical",
                          environment)
             annotated = re.search(r"^vcd\s+(\d+)", report, re.M)
@@ -135,19 +230,27 @@ def main():
                 raise PowerError(f"no activity annotation in {arguments.work}/{name}.power.log")
             share = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
             rows = power_table(report)
-            cells = rows["Total"][3] - rows.get("Macro", [0, 0, 0, 0])[3] - rows.get("Pad", [0, 0, 0, 0])[3]
-            results[name] = (cells, rows, share, end_ns - start_ns)
-            print(f"power: {name}: {share:.1f}% of pins annotated, standard cells {cells * 1e3:.3f} mW", flush=True)
+            block = rows["Total"][3] - rows.get("Pad", [0.0] * 4)[3]
+            cells = block - rows["Macro"][3]
+            results[name] = {"start": start_ns, "end": end_ns, "rows": rows, "cells": cells, "block": block}
+            print(f"power: {name}: {share:.1f}% of pins annotated, standard cells {cells:.3f} mW, "
+                  f"memories {rows['Macro'][3]:.3f} mW, block {block:.3f} mW", flush=True)
             if share < LEAST_ANNOTATED_PCT:
                 raise PowerError(f"only {share:.1f}% of the {name} run's pins have activity")
+            if cells <= 0.0:
+                raise PowerError(f"the {name} run gives no standard-cell power")
 
         # Table and verdict
-        print(f"{'run':<10} {'window_ns':>10} {'sequential':>11} {'combinational':>14} {'clock':>9} "
-              f"{'cells_mW':>9} {'memories':>9}")
-        for name, (cells, rows, share, window) in results.items():
-            print(f"{name:<10} {window:>10.0f} {rows['Sequential'][3] * 1e3:>11.3f} {rows['Combinational'][3] * 1e3:>14.3f} "
-                  f"{rows['Clock'][3] * 1e3:>9.3f} {cells * 1e3:>9.3f} {rows.get('Macro', [0] * 4)[3] * 1e3:>9.3f}")
-        ratio = 100.0 * results["idle"][0] / results["workload"][0]
+        print(f"{'run':<10} {'from_ns':>10} {'to_ns':>10} {'sequential':>11} {'combinational':>14} {'clock':>9} "
+              f"{'cells_mW':>9} {'memories':>9} {'block_mW':>9}")
+        for name, result in results.items():
+            rows = result["rows"]
+            print(f"{name:<10} {result['start']:>10.3f} {result['end']:>10.3f} {rows['Sequential'][3]:>11.3f} "
+                  f"{rows['Combinational'][3]:>14.3f} {rows['Clock'][3]:>9.3f} {result['cells']:>9.3f} "
+                  f"{rows['Macro'][3]:>9.3f} {result['block']:>9.3f}")
+        ratio = 100.0 * results["idle"]["cells"] / results["workload"]["cells"]
+        block_ratio = 100.0 * results["idle"]["block"] / results["workload"]["block"]
+        print(f"power: block, memories included: idle is {block_ratio:.1f}% of the workload")
         print(f"power: idle standard-cell power is {ratio:.1f}% of full load, limit {LIMIT_PCT:.0f}%")
         if ratio > LIMIT_PCT:
             raise PowerError(f"idle power {ratio:.1f}% of full load is over {LIMIT_PCT:.0f}%")

@@ -59,7 +59,7 @@ check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF) $(CELL_MODELS)
 	$(CHECK_ENV) PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/check_idle_power.py $(CHECK_NETLIST) --def $(CHECK_DEF) \
 		--sdc sdc/func.sdc --models $(CELL_MODELS) $(MEMORY_MODELS) --design $(CHECK_DESIGN) \
 		--idle "+test=idle +seed=2 $(CHECK_BENCH_ARGS)" --workload "+test=workload +seed=1 $(CHECK_BENCH_ARGS)" \
-		--simulator "$(ACTIVITY_SIMULATOR)" --work $(OWN_CHECKS)/power
+		--simulator "$(ACTIVITY_SIMULATOR)" --threads $(CHECK_THREADS) --work $(OWN_CHECKS)/power
 
 # TopMetal2 wide-line spacing
 check-tm2: $(TM2_LAYOUT)
