@@ -188,3 +188,23 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - not reported by the incremental route
      - 0
      - 2.08
+   * - E2
+     - E1 timed on both cell libraries, ECO round 2: 24 cells added, 86
+       resized, 32 moved (2549cc3)
+     - round 2, routed
+     - +0.255, on 0.1.4 +0.097 (sign-off +0.226, on 0.1.4 +0.059)
+     - 0
+     - fast +0.097, on 0.1.4 +0.010 (sign-off +0.096, on 0.1.4 +0.009)
+     - not reported by the incremental route
+     - 0
+     - 2.08
+   * - E3
+     - R17 timed on both cell libraries, base ECO round 1: 24 cells added,
+       1 resized (2549cc3)
+     - round 1, routed
+     - +0.272, on 0.1.4 +0.086 (sign-off +0.298, on 0.1.4 +0.112)
+     - 0
+     - fast +0.097, on 0.1.4 +0.010 (sign-off +0.096, on 0.1.4 +0.009)
+     - not reported by the incremental route
+     - 0
+     - 2.08
