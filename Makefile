@@ -54,8 +54,9 @@ help:
 	@echo "  picture     a picture of the routed layout (doc-picture: its copy in doc/)"
 	@echo "  bench       sign-off's design, testbench, coverage and mutant checks"
 	@echo "  check-own   the project's own checks: scan, four-state, idle power, TopMetal2, clocks"
-	@echo "  eco         the raised-clock rounds on the routed base (eco-equiv, eco-floorplan: their checks)"
-	@echo "  signoff     both revisions' whole sign-off runs and own checks (SIGNOFF_FLAGS=--record or --release)"
+	@echo "  eco         the timing-ECO rounds of both revisions (eco-equiv, eco-floorplan: their checks)"
+	@echo "  fill        the density fill of both revisions' final GDS"
+	@echo "  signoff     both revisions on both cell libraries, and their own checks (SIGNOFF_FLAGS=--record or --release)"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
 
@@ -213,19 +214,32 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Both revisions: the base at 150 MHz, then the last timing-ECO round at 156 MHz. SIGNOFF_FLAGS passes
-# --record or --release to both runs.
-SIGNOFF_156_CONFIG := signoff/hsu_156.toml
+# Release sign-off: each revision's last ECO round, with its fill, judged on both cell libraries,
+# then the own checks of both layouts. The two judgements of a revision run side by side, each with
+# SIGNOFF_THREADS cores, and each writes to build/signoff/CONFIG-CELLS. SIGNOFF_FLAGS passes --record
+# or --release to every run.
+SIGNOFF_CONFIGS := signoff/hsu_150.toml signoff/hsu_156.toml
+SIGNOFF_CELLS := 0.1.3 0.1.4
+SIGNOFF_THREADS ?= 7
 SIGNOFF_FLAGS ?=
 
-signoff: $(FINAL_DEF)
+signoff:
 	@status=0; \
-	echo "signoff: base revision, $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own CHECK_STAGE=final || status=1; \
-	echo "signoff: raised-clock revision, $(SIGNOFF_156_CONFIG)"; \
-	$(MAKE) --no-print-directory eco eco-floorplan || status=1; \
-	signoff run $(SIGNOFF_156_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco eco-floorplan eco-equiv fill || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		pids=""; \
+		for cells in $(SIGNOFF_CELLS); do \
+			echo "signoff: $$config on cell library $$cells"; \
+			signoff run $$config -D cells=$$cells -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+				> $(BUILD)/signoff-$$(basename $$config .toml)-$$cells.log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
+		for cells in $(SIGNOFF_CELLS); do \
+			tail -n 1 $(BUILD)/signoff-$$(basename $$config .toml)-$$cells.log; \
+		done; \
+	done; \
+	$(MAKE) --no-print-directory check-own-150 || status=1; \
 	$(MAKE) --no-print-directory check-own-156 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; fi; \
 	exit $$status
@@ -271,26 +285,41 @@ doc-picture: picture
 # Continuous integration
 .PHONY: ci
 ci:
-	@echo "ci: 1 of 8, design and bench checks"
+	@echo "ci: 1 of 9, design and bench checks"
 	@$(MAKE) --no-print-directory bench
-	@echo "ci: 2 of 8, layout flow through detailed routing"
+	@echo "ci: 2 of 9, layout flow through detailed routing"
 	@$(MAKE) --no-print-directory route
-	@echo "ci: 3 of 8, routed layout check"
+	@echo "ci: 3 of 9, routed layout check"
 	@$(MAKE) --no-print-directory check-flow
-	@echo "ci: 4 of 8, sign-off constraint checks on the placed design"
+	@echo "ci: 4 of 9, sign-off constraint checks on the placed design"
 	@$(MAKE) --no-print-directory early
-	@echo "ci: 5 of 8, floorplan check"
+	@echo "ci: 5 of 9, floorplan check"
 	@$(MAKE) --no-print-directory check-floorplan
-	@echo "ci: 6 of 8, equivalence of the routed netlist with the RTL"
+	@echo "ci: 6 of 9, equivalence of the routed netlist with the RTL"
 	@$(MAKE) --no-print-directory equiv
-	@echo "ci: 7 of 8, raised-clock rounds on the routed base, through detailed routing"
+	@echo "ci: 7 of 9, ECO rounds of both revisions on the routed base, through detailed routing"
 	@$(MAKE) --no-print-directory eco eco-floorplan
-	@echo "ci: 8 of 8, equivalence of the last round's netlist with the RTL"
+	@echo "ci: 8 of 9, equivalence of each revision's last round with the RTL"
 	@$(MAKE) --no-print-directory eco-equiv
+	@echo "ci: 9 of 9, the release 1.0 layouts rebuilt byte for byte"
+	@$(MAKE) --no-print-directory release-1.0-check
 	@echo "ci: all passed"
 
 # Own checks of the layout
 include scripts/checks.mk
 
-# Timing ECO of the raised clock
+# Timing ECOs of both revisions
 include eco/eco.mk
+
+# Density fill of the final layouts
+include scripts/fill.mk
+
+# Release 1.0 rebuilt
+# The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
+# byte for byte. tests/cases/release-1.0.sha256 holds their hashes.
+RELEASE_1_0_HASHES := tests/cases/release-1.0.sha256
+
+.PHONY: release-1.0-check
+release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
+	@echo "release-1.0-check: $(FINAL_DEF) and $(ECO_156)/round1/hsu.def against $(RELEASE_1_0_HASHES)"
+	@sed -e 's|  BUILD/|  $(BUILD)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_0_HASHES) | sha256sum --check --strict
