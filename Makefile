@@ -215,28 +215,22 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Release sign-off: each revision's last ECO round, with its fill, judged on both cell libraries,
-# then the own checks of both layouts. The two judgements of a revision run side by side, each with
-# SIGNOFF_THREADS cores, and each writes to build/signoff/CONFIG-CELLS. SIGNOFF_FLAGS passes --record
-# or --release to every run.
+# then the own checks of both layouts. The runs go one at a time: a whole run's own process reached
+# 15 GB and its DRC 9 GB, and two side by side with a third DRC ran the machine's 47 GB out of memory
+# (run S08). Each run writes to build/signoff/CONFIG-CELLS. SIGNOFF_FLAGS passes --record or
+# --release to every run.
 SIGNOFF_CONFIGS := signoff/hsu_150.toml signoff/hsu_156.toml
 SIGNOFF_CELLS := 0.1.3 0.1.4
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 12
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco eco-floorplan eco-equiv fill || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
-		pids=""; \
 		for cells in $(SIGNOFF_CELLS); do \
 			echo "signoff: $$config on cell library $$cells"; \
-			signoff run $$config -D cells=$$cells -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
-				> $(BUILD)/signoff-$$(basename $$config .toml)-$$cells.log 2>&1 & \
-			pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do wait $$pid || status=1; done; \
-		for cells in $(SIGNOFF_CELLS); do \
-			tail -n 1 $(BUILD)/signoff-$$(basename $$config .toml)-$$cells.log; \
+			signoff run $$config -D cells=$$cells -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		done; \
 	done; \
 	$(MAKE) --no-print-directory check-own-150 || status=1; \
