@@ -7,15 +7,18 @@ at 150 MHz and the raised-clock revision at 156 MHz. The ports and registers
 themselves are specified in the Lourmarin-HSU interface specification. This
 page tells you what the block expects at its boundary and what it hands you.
 
-Every figure below was read from one of two layouts:
+Every figure below was read from the layouts of release 1.1:
 
-* Base: the routed layout of run R17, built by ``make final`` at commit
-  1ff09ed.
-* Raised: ECO round 1 on that base (run E1), which resized 39 cells and moved
-  6, routed their nets again and kept the base's logic, pins, outline and
-  clock tree.
+* Base: timing-ECO round 1 of the base revision (run E3), which added 24
+  hold cells to the routed layout of release 1.0 (run R17) and resized one.
+* Raised: timing-ECO round 2 of the raised revision (run E2), on round 1 of
+  release 1.0 (run E1). The two rounds together resized 121 cells, moved 38
+  and added 24.
 
-Where one figure is given, it holds for both.
+Every round kept the logic, pins, outline and clock tree of the release 1.0
+base. Both revisions are timed with revision 0.1.4 of the kit's standard-cell
+Liberty, and both also pass on revision 0.1.3, the copy of the layout flow's
+platform. Where one figure is given, it holds for both revisions.
 
 Outline and core
 ----------------
@@ -61,19 +64,25 @@ left out. Min is the earliest early arrival and max the latest late arrival.
 Mean is the mean over the registers of the midpoint between early and late
 arrival, which is the arrival that the port budgets count from. Skew is max
 minus min, so it includes the derates. The figures were read from
-``clock_insertion.txt`` in the views of each revision, and the two revisions
-agree to the last digit, since the ECO round changed no clock cell.
+``clock_insertion.txt`` in the views of each revision, on revision 0.1.4 of
+the cells' Liberty. The two revisions differ by 1 ps at most, since no ECO
+round changed a clock cell.
 
 ======  ========  =========  ======  ======  ======  ======
 Corner  Clock     Registers  Min     Mean    Max     Skew
 ======  ========  =========  ======  ======  ======  ======
-slow    core_clk  19,084     1.998   2.258   2.495   0.497
-slow    reg_clk   83         0.416   0.441   0.466   0.050
-typ     core_clk  19,084     1.316   1.468   1.625   0.309
-typ     reg_clk   83         0.271   0.288   0.305   0.034
-fast    core_clk  19,084     0.902   1.016   1.146   0.244
-fast    reg_clk   83         0.190   0.203   0.216   0.026
+slow    core_clk  19,084     1.877   2.256   2.599   0.722
+slow    reg_clk   83         0.392   0.437   0.483   0.091
+typ     core_clk  19,084     1.231   1.472   1.710   0.479
+typ     reg_clk   83         0.255   0.287   0.319   0.064
+fast    core_clk  19,084     0.845   1.024   1.202   0.357
+fast    reg_clk   83         0.178   0.203   0.228   0.050
 ======  ========  =========  ======  ======  ======  ======
+
+The views of release 1.0, on revision 0.1.3, gave a skew of 0.497 ns at the
+slow corner. Revision 0.1.4 gives each input pin a range of capacitance, and
+the late arrival takes the top of it and the early arrival the bottom, which
+widens the spread between them.
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted at any
 time, alone or together. The block releases them through its own
@@ -123,15 +132,15 @@ early one, as OpenSTA does for a reference pin. An input delay adds the
 arrival and an output delay subtracts it.
 
 At the slow corner of the base revision, that register on core_clk
-(``u_readout.lanes[25].u_lane.port_last$_DFFE_PP0P_``) is reached at 2.144972 ns early
-and 2.370758 ns late. The raster inputs then read ``-max 5.0374``
-(2.66668 + 2.370758) and ``-min 2.1450``, and ``ras_tready`` reads ``-max
-0.2959`` (2.66668 - 2.370758) and ``-min -2.1450``. On reg_clk the register
-is reached at 0.418473 and 0.462523 ns, so ``reg_req`` reads ``-max 9.4625``
-(9.0 + 0.462523) and ``-min 0.4185``. In the raised revision the register
-nearest the mean on core_clk is another one, reached at 2.145046 and
-2.370840 ns, and the raster inputs read ``-max 4.9350`` (2.56412 +
-2.370840). Each file lists its own arrivals and these sums in its first
+(``u_readout.lanes[4].seam.u_row.row[56]$_DFF_P_``) is reached at 2.056355 ns
+early and 2.455320 ns late. The raster inputs then read ``-max 5.1220``
+(2.66668 + 2.455320) and ``-min 2.0564``, and ``ras_tready`` reads ``-max
+0.2114`` (2.66668 - 2.455320) and ``-min -2.0564``. On reg_clk the register
+is reached at 0.393560 and 0.480115 ns, so ``reg_req`` reads ``-max 9.4801``
+(9.0 + 0.480115) and ``-min 0.3936``. In the raised revision the register
+nearest the mean on core_clk is another one
+(``u_lbuf.g_pair[4].u_pair.din[0]$_DFF_P_``), reached at 2.036285 and
+2.476043 ns. Each file lists its own arrivals and these sums in its first
 lines.
 
 Pins
@@ -255,42 +264,82 @@ the first pass, 57 after the second and 31 after the third, and none after
 the fourth. Most were mended with a short jump to the layer above or by
 routing the net again on other layers, and 3 antenna diodes
 (sg13g2_antennanp) were placed. Its last check, after the repair that
-follows routing, found no net and no pin over the limit. The ECO round of
-the raised revision routed its changes with no antenna repair and no net over
-the limit. Sign-off checks the antennas of the routed layout again with
+follows routing, found no net and no pin over the limit. Every ECO round
+routed its changes with no antenna repair and no net over the limit. Sign-off checks the antennas of the routed layout again with
 the kit's rules.
 
 Fill
 ----
 
-The GDS holds no metal or active fill. The block's rows are full of filler
-cells (sg13g2_fill_1 to sg13g2_fill_8), but the kit's density rules were not
-checked on the block, and this stays open. Draw the fill, and check density,
-in your own run over the chip.
+The GDS of each revision holds metal fill on Metal1 to TopMetal2 and active
+fill, drawn by ``make fill`` into the block's top cell with the sizes,
+spacings and keep-outs of the kit's fill rules. Metal5 is filled over the
+memories too, which draw nothing above Metal4. The rows themselves are full
+of filler cells (sg13g2_fill_1 to sg13g2_fill_8). Sign-off checks the kit's
+density rules on the filled GDS, and its DRC and LVS read the same file.
+
+.. list-table:: Fill of the base revision (``hsu.filled.log`` of run S08), the raised one within 0.1%
+   :header-rows: 1
+
+   * - Layer
+     - Fill shapes
+     - Fill area, share of the block
+   * - Activ
+     - 10,927
+     - 2.2%
+   * - Metal1
+     - 169,587
+     - 17.3%
+   * - Metal2
+     - 294,082
+     - 22.3%
+   * - Metal3
+     - 218,522
+     - 16.8%
+   * - Metal4
+     - 164,525
+     - 17.5%
+   * - Metal5
+     - 286,014
+     - 42.7%
+   * - TopMetal1, TopMetal2
+     - 24,836 and 24,694
+     - 27.4% and 27.3%
+
+The metal fill stands at the rule's least spacing to the block's own metal,
+and it is not in the hand-off SPEF or in sign-off's extraction. An
+extraction with the fill taken as grounded (run F02) added 11.6% to the
+wires' capacitance and took setup at the slow corner to -0.19 ns in the
+base revision and -0.26 ns in the raised one. Real fill floats and adds
+less, but until the fill keeps farther from the signal wires, time the block
+with your own fill-aware extraction, or replace the block's fill with yours
+at a spacing of 1 um or more from its wires. The gate-poly fill holds almost
+nothing, since the rows leave no free area of its size.
 
 Hand-off views
 --------------
 
-``make views`` writes the base revision's views into ``build/hsu/views/``
-from the routed database and the GDS that ``make final`` left there.
-``make views-156`` writes those of the raised revision into
-``build/hsu_156/views/`` from the last ECO round. Neither runs the layout
-again, and each stops with a message when its layout is missing. Each takes
-about ten minutes with ``THREADS=3``. Each exits with 0 only when every file
-of the table below exists and is not empty and every constraint file has
-been read back, and it then lists the files with their sizes.
+``make views`` writes the base revision's views into ``build/hsu_150/views/``
+and ``make views-156`` those of the raised revision into
+``build/hsu_156/views/``, each from the routed database, DEF and filled GDS of
+the revision's last ECO round. Neither runs the layout again, and each stops
+with a message when its layout is missing. Each takes about ten minutes with
+``THREADS=3``. Each exits with 0 only when every file of the table below
+exists and is not empty and every constraint file has been read back, and it
+then lists the files with their sizes.
 
 ======================================  ============================================================  ==========
 File                                    Contents                                                      Size
 ======================================  ============================================================  ==========
-``hsu.gds``                             Layout, with the cells and memories merged in                 158.5 MB
+``hsu.gds``                             Layout with the cells and memories merged in, and the         235 MB
+                                        density fill in the top cell
 ``hsu.lef``                             Outline, pins and their antenna figures, with every layer     0.56 MB
                                         that the block uses blocked over the whole outline
-``hsu.v``                               Netlist of the routed design, scan chains included, without   17.2 MB
-                                        the fill cells
+``hsu.v``                               Netlist of the routed design, scan chains and antenna         17.2 MB
+                                        diodes included, without the fill cells
 ``hsu_slow.lib``, ``hsu_typ.lib``,      Timing view of the functional mode at each corner             3.0 MB
 ``hsu_fast.lib``                                                                                      each
-``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 216 MB
+``hsu_slow.spef``, ``hsu_typ.spef``,    Parasitics of the routed wires at each corner                 138 MB
 ``hsu_fast.spef``                                                                                     each
 ``hsu_func_slow.sdc`` and the like,     Constraints of each mode (func, scan_shift) at each corner    13 kB
 one for each mode and corner            (slow, typ, fast), self-contained                             each
@@ -300,30 +349,31 @@ one for each mode and corner            (slow, typ, fast), self-contained       
 ======  ===========================  ======================  ==================
 Corner  Cells                        Memories                Parasitics
 ======  ===========================  ======================  ==================
-slow    slow_1p08V_125C, rev. 0.1.3  slow_1p08V_125C         capacitance x 1.12
-typ     typ_1p20V_25C, rev. 0.1.3    typ_1p20V_25C           nominal
-fast    fast_1p32V_m40C, rev. 0.1.3  fast_1p32V_m55C         capacitance x 0.88
+slow    slow_1p08V_125C, rev. 0.1.4  slow_1p08V_125C         capacitance x 1.12
+typ     typ_1p20V_25C, rev. 0.1.4    typ_1p20V_25C           nominal
+fast    fast_1p32V_m40C, rev. 0.1.4  fast_1p32V_m55C         capacitance x 0.88
 ======  ===========================  ======================  ==================
 
 The kit has no fast memory view at -40 C, so the fast view pairs the cells
 at -40 C with the memories at -55 C.
 
-The cells are timed with revision 0.1.3 of the kit's standard-cell Liberty,
-the copy that comes with the layout flow's platform and that the flow and
-sign-off read. The PDK itself now holds revision 0.1.4, whose tables differ.
-On these layouts 0.1.4 gave the ports up to 0.19 ns less hold slack than
-sign-off (``hd_ready[9]`` at the fast corner read -0.027 ns in the base and
--0.040 ns in the raised revision), and it left the raised revision -0.040 ns
-of setup at the slow corner. Time the block's netlist with revision 0.1.3 when you use
-the hand-off constraints. The memories' Liberty is the PDK's.
+The cells are timed with revision 0.1.4 of the kit's standard-cell Liberty,
+the PDK's current copy. Both revisions also pass sign-off on revision 0.1.3,
+the copy of the layout flow's platform, and ``make views VIEW_CELLS=0.1.3``
+writes the views with it. The two revisions of the Liberty have the same
+delay and constraint tables on the block's critical cells, but 0.1.4 gives
+every input pin a range of capacitance, which costs setup at the slow
+corner and hold at the fast corner (run W02). The memories' Liberty is the
+PDK's.
 
-The kit's extraction rules are nominal only, so only ``hsu_typ.spef`` is an
-extraction of its own. It takes each via's resistance from the kit's
-technology LEF, since the layout flow keeps a tenth of that value in the
-database for its estimates. ``hsu_slow.spef`` is that extraction with every
-capacitance multiplied by 1.12, for the maximum RC, and ``hsu_fast.spef``
-with every capacitance multiplied by 0.88, for the minimum RC, as sign-off
-scales its own. The resistances are the nominal ones at all three corners.
+The SPEF is extracted from the routed DEF by OpenROAD with the kit's nominal
+rules and cut resistances, as sign-off extracts it, and ``hsu_typ.spef`` is
+the same file as sign-off's but for its date line (run V01). The rules are
+nominal only, so ``hsu_slow.spef`` is that extraction with every capacitance
+multiplied by 1.12, for the maximum RC, and ``hsu_fast.spef`` with every
+capacitance multiplied by 0.88, for the minimum RC, as sign-off scales its
+own. The resistances are the nominal ones at all three corners. The fill is
+not in the SPEF, as it is not in sign-off's extraction.
 
 Each timing view is written in a session that has only its corner's
 libraries and parasitics loaded, since with several corners loaded the fast
@@ -340,9 +390,9 @@ tighter than the block. The minimum periods that the views give are these.
 ======  ===============================  ===============================  =============
 Corner  core_clk, base (6.6667 ns)       core_clk, raised (6.4103 ns)     reg_clk (20 ns)
 ======  ===============================  ===============================  =============
-slow    6.39 ns                          6.28 ns                          3.94 ns
-typ     3.88 ns                          3.81 ns                          2.58 ns
-fast    2.52 ns                          2.52 ns                          1.84 ns
+slow    6.56 ns                          6.35 ns                          4.00 ns
+typ     4.02 ns                          4.01 ns                          2.62 ns
+fast    2.75 ns                          2.74 ns                          1.87 ns
 ======  ===============================  ===============================  =============
 
 The constraint files are written from the block's own constraints and need
@@ -357,40 +407,37 @@ cell and memory LEF and Liberty of its corner, the block's netlist and its
 parasitics. The read fails on any message, such as a name that matches
 nothing or an unknown command, and on any port, named pin or worst slack
 more than 0.5 ps from the slack that the block's own constraints give in the
-session that wrote the file. All 12 files passed, each with 1,070 slacks
-compared.
+session that wrote the file. All 12 files of each revision passed, each with
+1,070 slacks compared.
 
-The table compares the worst slack at the ports (clock ports left out) that
-the functional hand-off constraints give on the views' netlist and
-parasitics with sign-off's timing of the same layout, in ns. Hold agrees
-within 0.004 ns, the views being the higher. At the slow corner the views'
-setup slack is 0.021 ns lower, and over the whole block the views give
-0.273 ns against sign-off's 0.298 ns in the base revision and 0.135 ns
-against 0.162 ns in the raised one. The two sessions share the netlist, the
-Liberty and the constraints but not the extraction, which is the likely cause.
-It was not traced further.
+The table compares the worst slack that the hand-off constraints give on the
+views' netlist and parasitics with sign-off's timing of the same layout on
+revision 0.1.4 (runs E3 and E2), in ns. They agree within 0.01 ps in every
+mode and at every corner.
 
-======  =====  =============  =====================  =====================
-Corner  Check  Port           Base, views/sign-off   Raised, views/sign-off
-======  =====  =============  =====================  =====================
-slow    setup  hd_ready[6]    0.585 / 0.606          0.465 / 0.486
-slow    hold   scan_in[15]    0.317 / 0.316          0.317 / 0.316
-typ     setup  hd_ready[6]    1.560 / 1.572          1.439 / 1.451
-typ     hold   hd_ready[9]    0.176 / 0.172          0.176 / 0.172
-fast    setup  hd_ready[6]    2.110 / 2.116          1.989 / 1.996
-fast    hold   hd_ready[9]    0.088 / 0.086          0.088 / 0.086
-======  =====  =============  =====================  =====================
+======  ==========  =====  ===================  ===================
+Corner  Mode        Check  Base, views          Raised, views
+                           and sign-off         and sign-off
+======  ==========  =====  ===================  ===================
+slow    func        setup  0.1118               0.0588
+slow    scan_shift  setup  0.6500               0.6500
+typ     func        setup  1.3342               1.2203
+fast    func        setup  1.9365               1.8302
+slow    func        hold   0.1443               0.1444
+typ     func        hold   0.0610               0.0611
+fast    func        hold   0.0088               0.0089
+fast    scan_shift  hold   0.0088               0.0089
+======  ==========  =====  ===================  ===================
 
 What was not checked
 --------------------
 
 * The hand-off constraint files were read only in OpenROAD. No other timer
   has read them.
-* The timing views (``hsu_*.lib``) were not timed against sign-off. Only
-  their minimum periods were read, and they leave out the crossing bounds.
-* The views' parasitics are an extraction of their own and not sign-off's,
-  which shows in the slow-corner setup figures above.
-* The block's metal and active density, since no fill is drawn.
+* The timing views (``hsu_*.lib``) were compared with sign-off only by their
+  minimum periods, and they leave out the crossing bounds.
+* No timing of the block includes its fill, other than the grounded
+  estimate of run F02.
 * The IR drop figure rests on the memories' abstract view and typical power
   data.
 
