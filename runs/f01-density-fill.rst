@@ -30,8 +30,9 @@ The first version placed some fill shapes closer than 0.42 um to each other, whe
 one piece of free area met that of the next (0.395 um on Metal1, 0.414 um on Metal2). Sign-off's
 extra rules, run on a trial configuration on the release 1.0 base with that fill, found them as 435
 markers of M1Fil.b to M5Fil.b. The committed version takes every shape that comes too close to
-another out again. A second trial run of the decks on that version was stopped when the machine ran out
-of memory (run S08), so the fill of the committed version was first judged in S08.
+another out again. Two further trial runs of the decks on that version did not finish: the machine ran out of memory
+in the first (run S08), and the second was stopped to leave memory to the judgements of S08. The
+fill of the committed version was first judged in S08.
 
 Result
 ------
