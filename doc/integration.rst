@@ -311,10 +311,10 @@ and it is not in the hand-off SPEF or in sign-off's extraction. An
 extraction with the fill taken as grounded (run F02) added 11.6% to the
 wires' capacitance and took setup at the slow corner to -0.19 ns in the
 base revision and -0.26 ns in the raised one. Real fill floats and adds
-less, but until the fill keeps farther from the signal wires, time the block
-with your own fill-aware extraction, or replace the block's fill with yours
-at a spacing of 1 um or more from its wires. The gate-poly fill holds almost
-nothing, since the rows leave no free area of its size.
+less, but time the block with your own fill-aware extraction. A wider
+spacing misses the kit's 35% density minimum on Metal2 and Metal3 (run F01).
+The gate-poly fill holds almost nothing, since the rows leave no free area of
+its size and the cells already give 23%.
 
 Hand-off views
 --------------

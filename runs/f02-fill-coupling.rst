@@ -402,9 +402,8 @@ because it extracts the layout without the fill, and every figure of the release
 without it.
 
 The fill script draws metal fill at the rule's least spacing to drawn metal (MFil.c, 0.42 um), with
-squares up to 5 um, so most signal wires have fill beside and above them. The flow's own fill keeps
-1.0 um from drawn metal. This estimate is an upper bound, since real fill floats, but it is large
-enough that the fill must not go to tape-out as drawn without a timing closure on a fill-aware
-extraction. The remedy that follows from it is to keep the metal fill farther from signal wires
-(at least 1 um, more beside long nets), within what the density minimum of 35% allows, and to time
-the filled layout with the fill in the extraction before the next release. This stays open.
+squares up to 5 um, so most signal wires have fill beside and above them. A wider spacing misses the
+35% density minimum on Metal2 and Metal3 (run F01), so the spacing cannot simply grow. This estimate
+is an upper bound, since real fill floats, but it is large enough that the fill must not go to
+tape-out without a timing closure on an extraction that holds it: an extraction that models the fill
+as floating, and an ECO round timed on it, ahead of the next release. This stays open.
