@@ -112,7 +112,8 @@ density deck gives on the release 1.0 base, before and after its fill:
    * - TopMetal2
      - 13.17
      - 40.47
- With the fill, the kit's density deck
+
+With the fill, the kit's density deck
 gives no marker on the release 1.0 base or on raised round 1, and sign-off's DRC of run S08 ran 862 KLayout rules with
 density on each revision's filled GDS, the extra rules included, and found none; its LVS passed on
 the same file.
