@@ -429,6 +429,22 @@ fast    func        hold   0.0088               0.0089
 fast    scan_shift  hold   0.0088               0.0089
 ======  ==========  =====  ===================  ===================
 
+Sign-off on both cell libraries
+-------------------------------
+
+Both revisions pass sign-off on revision 0.1.4 of the cells' Liberty and on
+the platform's revision 0.1.3, each with its fill and density checked (run
+S08). The worst slacks over both modes, in ns:
+
+========  ========  ===========  ==========
+Revision  Library   Setup, slow  Hold, fast
+========  ========  ===========  ==========
+Base      0.1.4     +0.112       +0.009
+Base      0.1.3     +0.298       +0.095
+Raised    0.1.4     +0.059       +0.009
+Raised    0.1.3     +0.226       +0.095
+========  ========  ===========  ==========
+
 What was not checked
 --------------------
 

@@ -208,3 +208,67 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - not reported by the incremental route
      - 0
      - 2.08
+
+Sign-off runs
+=============
+
+Each row is one ``signoff run`` of a whole configuration, or of the groups named, with its verdict.
+Runs S01 to S07 are those of release 1.0 and have their own records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit and layout
+     - Configuration and cell library
+     - Checks
+     - Verdict
+     - Record
+   * - W02
+     - 221153b, release 1.0 base and raised round 1
+     - hsu and hsu_156 (round 1), 0.1.4
+     - timing
+     - FAIL (slack)
+     - W02
+   * - E3, E2
+     - 657baba, base round 1 and raised round 2
+     - hsu_150 and hsu_156, 0.1.3 and 0.1.4
+     - timing
+     - PARTIAL, all passed
+     - E3, E2
+   * - P01
+     - 657baba, both last rounds
+     - hsu_150 and hsu_156, 0.1.3
+     - power
+     - PARTIAL, all passed
+     - P01
+   * - S08a
+     - e900849, base round 1 with fill
+     - hsu_150, 0.1.3
+     - all, ``--record``
+     - SIGNOFF PASS, 29 passed
+     - S08
+   * - S08b
+     - e900849, base round 1 with fill
+     - hsu_150, 0.1.4
+     - all, ``--record``
+     - none, ended by the machine running out of memory
+     - S08
+   * - S08c
+     - e900849, base round 1 with fill
+     - hsu_150, 0.1.4
+     - all, ``--record``
+     - SIGNOFF PASS, 29 passed
+     - S08
+   * - S08d
+     - e900849, raised round 2 with fill
+     - hsu_156, 0.1.3
+     - all, ``--record``
+     - SIGNOFF PASS, 29 passed
+     - S08
+   * - S08e
+     - e900849, raised round 2 with fill
+     - hsu_156, 0.1.4
+     - all, ``--record``
+     - running at commit of this row
+     - S08
