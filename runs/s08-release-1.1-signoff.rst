@@ -64,13 +64,13 @@ kit's main and extra rules and its density rules (862 KLayout rules), and LVS.
      - 183
      - 55 min
    * - hsu_156-0.1.4
-     - running at the commit of this record
-     -
-     -
-     -
-     -
-     -
-     -
+     - SIGNOFF PASS, 29 passed
+     - +0.059
+     - +0.009
+     - 0.978% / 0.79683%
+     - 153.57
+     - 183
+     - 55 min
 
 Every judgement had lock, rebuilt, levels, faults and record not applicable: the clone has no
 locked files beside it, no rebuilt view or hardened block is listed, and the record was written,
@@ -83,6 +83,7 @@ verdict. The record rows of the passed judgements are in ``runs/signoff.csv``.
     SIGNOFF PASS hsu_150-0.1.3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
     SIGNOFF PASS hsu_150-0.1.4: 29 passed; not applicable: lock, rebuilt, levels, faults, record
     SIGNOFF PASS hsu_156-0.1.3: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS hsu_156-0.1.4: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 Own checks
 ----------

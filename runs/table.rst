@@ -270,5 +270,5 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - e900849, raised round 2 with fill
      - hsu_156, 0.1.4
      - all, ``--record``
-     - running at commit of this row
+     - SIGNOFF PASS, 29 passed
      - S08
