@@ -3,7 +3,6 @@
 
 import argparse
 import concurrent.futures
-import datetime
 import json
 import os
 import re
@@ -86,23 +85,14 @@ close $failing
 """
 
 
-def say(message):
-    stamp = datetime.datetime.now().strftime("%H:%M:%S")
-    print(f"[{stamp}] {message}", flush=True)
+# Progress, missing files and Tcl strings as the path tables handle them
+say = paths.say
+need = paths.need
+tcl_strings = paths.tcl_strings
 
 
 class Failed(Exception):
     pass
-
-
-def need(path):
-    if not os.path.isfile(path):
-        raise Failed(f"missing file {path}")
-    return path
-
-
-def tcl_strings(text):
-    return re.findall(r'"([^"]*)"', text)
 
 
 # Sign-off's extraction inputs
@@ -187,14 +177,14 @@ def export_fill(gds, target):
     return units, [box.left, box.bottom, box.right, box.top], counts
 
 
-def run_tool(label, work, script, log_name, timeout):
+def run_tool(label, work, script, log_name, timeout, environment=None):
     tool = shutil.which("openroad")
     if not tool:
         raise Failed("openroad is not on PATH")
     began = time.time()
     with open(os.path.join(work, log_name), "w") as log:
         process = subprocess.Popen([tool, "-no_splash", "-no_init", "-threads", "1", "-exit", script],
-                                   cwd=work, stdout=log, stderr=subprocess.STDOUT)
+                                   cwd=work, env=environment, stdout=log, stderr=subprocess.STDOUT)
         SESSIONS.append(process)
         try:
             code = process.wait(timeout=timeout)
@@ -301,22 +291,10 @@ def filled_session(label, work, inputs, period, side, design, extra_ends, same, 
     with open(script, "a") as handle:
         handle.write("set same_paths [list " + " ".join(items) + "]\n" + SAME_PATH)
     say(f"{label}: own timing session on the filled parasitics started in {work}")
-    began = time.time()
-    with open(os.path.join(work, "session.log"), "w") as log:
-        process = subprocess.Popen([shutil.which("openroad"), "-no_splash", "-no_init", "-threads", "1", "-exit",
-                                    script], cwd=work, env=environment, stdout=log, stderr=subprocess.STDOUT)
-        SESSIONS.append(process)
-        try:
-            code = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            raise Failed(f"{label}: own timing session timed out after {timeout} s") from None
-    with open(os.path.join(work, "session.log")) as log:
-        text = log.read()
+    text = run_tool(f"{label}: own timing session", work, script, "session.log", timeout, environment)
     errors = re.findall(r"^.*\[ERROR.*$", text + "\n" + paths.read_all(work, ".rpt"), re.M)
-    if code != 0 or errors or re.search(r"^Error", text, re.M):
-        raise Failed(f"{label}: own timing session failed (exit {code}): {' '.join(errors[-3:])}")
-    say(f"{label}: own timing session finished in {time.time() - began:.0f} s")
+    if errors:
+        raise Failed(f"{label}: own timing session failed: {' '.join(errors[-3:])}")
     summary, queries, own = paths.read_session(work, label)
     same_slacks = {}
     for name, _, _ in same:
