@@ -6,7 +6,12 @@ that the metal fill adds to every wire near it. This record estimates that capac
 effect on the worst path of each path class for both release layouts: the base revision, round 1
 (DEF SHA-256 66967e608ef6, core clock 6.6667 ns), and the raised clock, round 2 (DEF SHA-256
 0a5387c0e0ab, 6.4103 ns). The fill is that of ``hsu.filled.gds`` in each round's folder, about
-1.18 million metal rectangles on Metal1 to TopMetal2. Both layouts were timed on cell Liberty 0.1.4
+1.18 million metal rectangles on Metal1 to TopMetal2. The figures below were first made on the fill
+of the first fill script, and made again (into build/fillcap2) on the fill of commit b266204, which
+run S08 judged and which leaves out 6 to 570 shapes a layer that stood too close to another. The
+second run gave the same slacks, the same failing ends on the base and a raised-clock total of
+-6.358 ns in place of -6.365 ns. The total capacitance with the fill fell by 0.10 pF on each layout
+(1863.91 and 1862.51 pF); the tables below keep the first run's figures. Both layouts were timed on cell Liberty 0.1.4
 and 0.1.3, from the sign-off timing folders build/m2/b150_0.1.4, b150_0.1.3, r156_0.1.4 and
 r156_0.1.3.
 
@@ -42,9 +47,9 @@ checks use the fast corner, as in sign-off.
 Regenerate with::
 
     python3 scripts/fill/fill_parasitics.py build/m2/b150_0.1.4 build/m2/b150_0.1.3 \
-        --gds build/hsu_150/round1/hsu.filled.gds --out build/fillcap/b150 --jobs 2
+        --gds build/hsu_150/round1/hsu.filled.gds --out build/fillcap2/b150 --jobs 3
     python3 scripts/fill/fill_parasitics.py build/m2/r156_0.1.4 build/m2/r156_0.1.3 \
-        --gds build/hsu_156/round2/hsu.filled.gds --out build/fillcap/r156 --jobs 2
+        --gds build/hsu_156/round2/hsu.filled.gds --out build/fillcap2/r156 --jobs 3
 
 Each run extracts twice, which takes about 50 s without fill and 130 to 170 s with it, and then
 runs 16 timing sessions of about 3 minutes each. The fill-shape trial was ``--form fills --extract-only`` on the base (build/fillcap/probe_fills).
