@@ -206,8 +206,8 @@ endef
 # The names are expanded when the rules run, after the ECO's settings are read.
 views_round = $(1)/round$(lastword $(2))
 $(eval $(call views_rules,views,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.odb,\
-	$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.filled.gds,build/hsu_150/views,6.6667,\
+	$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.filled.gds,build/hsu_150/views,$$(ECO_150_PERIOD),\
 	run make eco-150 and make fill first,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.def))
 $(eval $(call views_rules,views-156,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.odb,\
-	$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.filled.gds,build/hsu_156/views,6.4103,\
+	$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.filled.gds,build/hsu_156/views,$$(ECO_156_PERIOD),\
 	run make eco-156 and make fill first,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.def))
