@@ -308,6 +308,19 @@ include eco/eco.mk
 # Density fill of the final layouts
 include scripts/fill.mk
 
+# Picture of the fill beside a memory, from the raised revision's filled GDS
+# doc/fill.png is a copy in 64 colours; the script fails on a window without fill.
+FILL_PICTURE := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))/fill.png
+
+.PHONY: fill-picture doc-fill-picture
+fill-picture: $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))/hsu.filled.gds
+	@echo "fill-picture: $(FILL_PICTURE)"
+	QT_QPA_PLATFORM=offscreen python3 scripts/fill/fill_picture.py $< $(FILL_PICTURE) \
+		--memory $(firstword $(FILL_MEMORIES))
+
+doc-fill-picture: fill-picture
+	convert $(FILL_PICTURE) -resize 600x -strip -colors 64 doc/fill.png
+
 # Release 1.0 rebuilt
 # The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
 # byte for byte. tests/cases/release-1.0.sha256 holds their hashes.
