@@ -377,7 +377,9 @@ not in the SPEF, as it is not in sign-off's extraction.
 
 Each timing view is written in a session that has only its corner's
 libraries and parasitics loaded, since with several corners loaded the fast
-view gets the slow clock-to-output times. The session reads ``func.sdc``
+view gets the slow clock-to-output times. In the base views that ``make views``
+wrote at commit f201898, the shortest clock-to-output of ``ras_tready`` is
+3.626 ns (slow), 2.279 ns (typical) and 1.513 ns (fast). The session reads ``func.sdc``
 with a copy of ``hsu.sdc`` that has no ``set_driving_cell``, because the
 model would otherwise count the input driver into every arc, and it sets
 the clocks' source latency to 0. The views hold the functional
@@ -434,7 +436,7 @@ Sign-off on both cell libraries
 
 Both revisions pass sign-off on revision 0.1.4 of the cells' Liberty and on
 the platform's revision 0.1.3, each with its fill and density checked (run
-S08). The worst slacks over both modes, in ns:
+S08, and the release runs S09, which gave the same figures). The worst slacks over both modes, in ns:
 
 ========  ========  ===========  ==========
 Revision  Library   Setup, slow  Hold, fast

@@ -272,3 +272,33 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all, ``--record``
      - SIGNOFF PASS, 29 passed
      - S08
+   * - S09a
+     - f201898, base round 1 with fill
+     - hsu_150, 0.1.3
+     - all, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - S09
+   * - S09b
+     - f201898, base round 1 with fill
+     - hsu_150, 0.1.4
+     - all, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - S09
+   * - S09c
+     - f201898, raised round 2 with fill
+     - hsu_156, 0.1.3
+     - all, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - S09
+   * - S09d
+     - f201898, raised round 2 with fill
+     - hsu_156, 0.1.4
+     - all, ``--release``
+     - SIGNOFF PASS, 31 passed
+     - S09
+   * - S09e
+     - f201898, release 1.0 base, no fill
+     - hsu, 0.1.3
+     - all, ``--release``
+     - SIGNOFF PASS, 30 passed
+     - S09
