@@ -310,10 +310,11 @@ include scripts/fill.mk
 
 # Picture of the fill beside a memory, from the raised revision's filled GDS
 # doc/fill.png is a copy in 64 colours; the script fails on a window without fill.
-FILL_PICTURE := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))/fill.png
+FILL_PICTURE_ROUND := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))
+FILL_PICTURE := $(FILL_PICTURE_ROUND)/fill.png
 
 .PHONY: fill-picture doc-fill-picture
-fill-picture: $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))/hsu.filled.gds
+fill-picture: $(FILL_PICTURE_ROUND)/hsu.filled.gds
 	@echo "fill-picture: $(FILL_PICTURE)"
 	QT_QPA_PLATFORM=offscreen python3 scripts/fill/fill_picture.py $< $(FILL_PICTURE) \
 		--memory $(firstword $(FILL_MEMORIES))

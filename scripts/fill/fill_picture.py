@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Picture of the fill beside a memory.
 
-Draws one window of a filled GDS: Metal2 and Metal3 wires in colour, their fill shapes (datatype 22)
-in grey, and the outline of the first memory instance in the top cell. The memory is the instance nearest to the
-centre of the top cell. The window starts 25 um inside
-the memory's right edge and reaches 55 um beyond it, and 15 um above the memory's lower edge, where its
-pins are, to 35 um below it, so that the picture shows the fill kept off the memory and the gaps it
-leaves to the wires of the standard-cell area. The script fails if the GDS holds no
-memory instance or no fill shape in the window.
+Draws one window of a filled GDS: Metal2 and Metal3 wires in colour, their fill shapes in grey, and
+the outline of the memory instance nearest to the centre of the top cell. The window starts 25 um
+inside the memory's right edge and reaches 55 um beyond it, and 15 um above the memory's lower edge,
+where its pins are, to 35 um below it, so that the picture shows the fill kept off the memory and
+the gaps it leaves to the wires of the standard-cell area. Layer numbers and the fill's datatype are
+those that the fill script draws with. The script fails if the GDS holds no memory instance or no
+fill shape in the window.
 
     python3 scripts/fill/fill_picture.py FILLED.gds PICTURE.png --memory CELL
 """
@@ -18,13 +18,14 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# GDS layer numbers of the kit's layer map; fill shapes are datatype 22
+from fill import FILL_DATATYPE, METALS
+
+# Layers drawn, fill first so that the wires lie on top: name, layer, datatype, colour
 LAYERS = [
-    # name, layer, datatype, colour
-    ("Metal2 fill", 10, 22, 0xB0B0B0),
-    ("Metal3 fill", 30, 22, 0x808080),
-    ("Metal2", 10, 0, 0x2060FF),
-    ("Metal3", 30, 0, 0xE04020),
+    ("Metal2 fill", METALS["Metal2"], FILL_DATATYPE, 0xB0B0B0),
+    ("Metal3 fill", METALS["Metal3"], FILL_DATATYPE, 0x808080),
+    ("Metal2", METALS["Metal2"], 0, 0x2060FF),
+    ("Metal3", METALS["Metal3"], 0, 0xE04020),
 ]
 WIDTH_UM = 80.0
 HEIGHT_UM = 50.0
@@ -73,7 +74,7 @@ def main():
             raise SystemExit(f"fill_picture: no layer {number}/{datatype} ({name}) in the GDS")
         shapes = db.Region(top.begin_shapes_rec(index)) & region
         print(f"fill_picture: {name} ({number}/{datatype}): {shapes.count()} shapes in the window")
-        if datatype == 22:
+        if datatype == FILL_DATATYPE:
             fill_shapes += shapes.count()
     if fill_shapes == 0:
         raise SystemExit("fill_picture: no fill shape in the window")
@@ -85,7 +86,7 @@ def main():
         properties.name = name
         properties.fill_color = colour
         properties.frame_color = colour
-        properties.dither_pattern = 0 if datatype == 0 else 5
+        properties.dither_pattern = 5 if datatype == FILL_DATATYPE else 0
         view.insert_layer(view.end_layers(), properties)
     outline = lay.Marker(view)
     outline.set(box)
