@@ -16,6 +16,7 @@ import klayout.db as db
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 import path_table as paths  # noqa: E402
 from fill import FILL_DATATYPE, METALS  # noqa: E402
+import fill_split  # noqa: E402
 
 SESSIONS = []
 
@@ -83,6 +84,18 @@ foreach end [sta::find_timing_paths -path_delay $check_side -group_path_count 10
 }
 close $failing
 """
+
+BACK_PATH = r"""
+# Time the paths that are worst with the fill
+close $summary
+foreach {name from to} $back_paths {
+    report_checks -path_delay $check_side -from $from -to $to -format full_clock_expanded \
+        -fields {input_pin slew cap fanout} -digits 4 > back_$name.rpt
+}
+"""
+
+# The path tables' session up to this line reads and constrains the design as sign-off does
+SESSION_HEAD = "# Sort the pins into sets"
 
 
 # Progress, missing files and Tcl strings as the path tables handle them
@@ -296,10 +309,11 @@ def filled_session(label, work, inputs, period, side, design, extra_ends, same, 
     if errors:
         raise Failed(f"{label}: own timing session failed: {' '.join(errors[-3:])}")
     summary, queries, own = paths.read_session(work, label)
-    same_slacks = {}
+    same_paths = {}
     for name, _, _ in same:
         found = paths.parse_report(os.path.join(work, f"same_{name}.rpt"))
-        same_slacks[name] = min(path.slack for path in found) if found else None
+        if found:
+            same_paths[name] = min(found, key=lambda path: path.slack)
     failing = {}
     with open(need(os.path.join(work, "failing.tsv"))) as handle:
         for line in handle:
@@ -309,7 +323,42 @@ def filled_session(label, work, inputs, period, side, design, extra_ends, same, 
             role, port, slack, end, start = fields
             if end not in failing or float(slack) < failing[end][2]:
                 failing[end] = (role, port == "1", float(slack), start)
-    return summary, own, same_slacks, failing
+    return summary, own, same_paths, failing
+
+
+# Short session on sign-off's parasitics that times the worst paths with fill again
+def back_session(label, work, inputs, period, side, design, back, timeout):
+    if os.path.isdir(work):
+        shutil.rmtree(work)
+    os.makedirs(work)
+    script, environment = paths.write_session(work, inputs, period, side, design, [])
+    with open(script) as handle:
+        text = handle.read()
+    if text.count(SESSION_HEAD) != 1:
+        raise Failed(f"{label}: the path tables' session has no single line '{SESSION_HEAD}'")
+    items = []
+    for name, start, end in back:
+        items += [name, start, end]
+    with open(script, "w") as handle:
+        handle.write(text[:text.index(SESSION_HEAD)] + "set back_paths [list " + " ".join(items) + "]\n" + BACK_PATH)
+    say(f"{label}: session on sign-off's parasitics for {len(back)} worst paths with fill started in {work}")
+    text = run_tool(f"{label}: session without fill", work, script, "session.log", timeout, environment)
+    errors = re.findall(r"^.*\[ERROR.*$", text + "\n" + paths.read_all(work, ".rpt"), re.M)
+    if errors:
+        raise Failed(f"{label}: session without fill failed: {' '.join(errors[-3:])}")
+    worst = {}
+    with open(need(os.path.join(work, "summary.txt"))) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "worst":
+                worst[fields[1]] = float(fields[2])
+    found = {}
+    for name, _, _ in back:
+        reported = paths.parse_report(os.path.join(work, f"back_{name}.rpt"))
+        if not reported:
+            raise Failed(f"{label}: {work}/back_{name}.rpt holds no path")
+        found[name] = min(reported, key=lambda path: path.slack)
+    return worst.get(side), found
 
 
 def pin_object(pin, port):
@@ -357,7 +406,7 @@ def compare_case(folder, mode, check, spefs, work, timeout):
         if path is not None:
             end = pin_object(path.end_port or path.end_pin, bool(path.end_port))
             same.append((row["key"], start_pin(path), end))
-    summary, own, same_slacks, failing = filled_session(label, os.path.join(work, "filled", f"{mode}_{name}"),
+    summary, own, same_paths, failing = filled_session(label, os.path.join(work, "filled", f"{mode}_{name}"),
                                                filled_inputs, periods["func_core"], kind, design, extra, same,
                                                timeout)
     for clock, period in periods[mode].items():
@@ -376,14 +425,31 @@ def compare_case(folder, mode, check, spefs, work, timeout):
     for row in unfilled["rows"]:
         before = row["path"]
         after = worst.get(row["key"])
+        if before is not None and row["key"] not in same_paths:
+            raise Failed(f"{label}: the {row['title']} path from {before.start} to {before.end_pin} "
+                         "was not timed with the fill")
+        same = same_paths.get(row["key"])
         rows.append({"key": row["key"], "title": row["title"], "before": before, "after": after,
-                     "same": same_slacks.get(row["key"]), "failing": (row["failing"],
-                                                                   failing_classes.pop(row["key"], 0)),
+                     "same": same.slack if same else None, "same_path": same,
+                     "failing": (row["failing"], failing_classes.pop(row["key"], 0)),
                      "moved": bool(before and after and (before.start, before.end_pin) != (after.start, after.end_pin))})
     if failing_classes:
         raise Failed(f"{label}: failing ends with the fill in classes without a row: {failing_classes}")
+
+    # Time the worst paths with fill again without it, where they are not the ones of the unfilled session
+    back = [(row["key"], start_pin(row["after"]),
+             pin_object(row["after"].end_port or row["after"].end_pin, bool(row["after"].end_port)))
+            for row in rows if row["moved"]]
+    if back:
+        back_worst, back_paths = back_session(label, os.path.join(work, "back", f"{mode}_{name}"), inputs,
+                                              periods["func_core"], kind, design, back, timeout)
+        if back_worst is None or abs(back_worst - unfilled["worst"]) > paths.TOLERANCE:
+            raise Failed(f"{label}: the session without fill has a worst slack of {back_worst}, sign-off "
+                         f"{unfilled['worst']:.4f} ns")
+        for row in rows:
+            row["back_path"] = back_paths.get(row["key"])
     return {"label": label, "folder": folder, "mode": mode, "check": name, "corner": corner_name, "rows": rows,
-            "worst": (unfilled["worst"], summary["worst"][kind]),
+            "kind": kind, "gates": sorted(design["gates"]), "worst": (unfilled["worst"], summary["worst"][kind]),
             "total": (sum(slack for _, _, slack, _ in failing.values()), len(failing))}
 
 
@@ -500,7 +566,8 @@ def cap_summary(before, after, largest_count):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Extract a block with its metal fill and time it as sign-off did.")
+    parser = argparse.ArgumentParser(description="Extract a block with its metal fill, time it as sign-off did "
+                                                 "and split each slack change into clock and data parts.")
     parser.add_argument("folders", nargs="+", help="sign-off output folders of one layout, such as build/m2/b150_0.1.4")
     parser.add_argument("--gds", required=True, help="filled GDS of that layout")
     parser.add_argument("--out", required=True, help="output folder")
@@ -622,7 +689,28 @@ def main():
                                             slack_text(row["same"]), str(int(row["moved"])),
                                             str(row["failing"][0]), str(row["failing"][1])]) + "\n")
         say(f"wrote {report}")
-    except (Failed, paths.Unreadable) as error:
+
+        # Split each slack change into clock and data parts
+        manifest = {"name": context["name"], "command": command,
+                    "gates": sorted(set().union(*(result["gates"] for result in cases))), "cases": []}
+        for result in cases:
+            rows = []
+            for row in result["rows"]:
+                entry = {"key": row["key"], "title": row["title"]}
+                if row["before"] is not None:
+                    entry["same"] = {"before": fill_split.path_entry(row["before"], out),
+                                     "after": fill_split.path_entry(row["same_path"], out)}
+                if row["moved"]:
+                    entry["back"] = {"before": fill_split.path_entry(row["back_path"], out),
+                                     "after": fill_split.path_entry(row["after"], out)}
+                rows.append(entry)
+            manifest["cases"].append({"run": os.path.basename(result["folder"]), "mode": result["mode"],
+                                      "check": result["check"], "kind": result["kind"], "corner": result["corner"],
+                                      "rows": rows})
+        with open(os.path.join(out, fill_split.MANIFEST), "w") as handle:
+            json.dump(manifest, handle, indent=1)
+        fill_split.report(out)
+    except (Failed, paths.Unreadable, fill_split.Mismatch) as error:
         say(f"FAILED: {error}")
         return 1
     return 0
