@@ -1,6 +1,6 @@
 # Lourmarin-HSU base revision, the timing-ECO round on the release 1.0 layout
 include = ["signoff/hsu.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
-name = "hsu_150-$cells"
+name = "hsu_150-$cells$fill"
 design = "design.json"
 patience = 4
 
@@ -9,10 +9,14 @@ patience = 4
 [vars]
 round = "1"
 cells = "0.1.3"
+# Layout whose timing is judged: "" the routed DEF, ".fillnet" the same DEF with the metal fill of the
+# filled GDS added as the grounded special net FILL_METAL (make fill), so that the extraction holds
+# the fill. -D fill=.fillnet with --only timing is the fill-aware timing judgement.
+fill = ""
 
 [files]
 synth = "build/hsu/synth/hsu.synth.v"
-def = "build/hsu_150/round$round/hsu.def"
+def = "build/hsu_150/round$round/hsu$fill.def"
 gds = "build/hsu_150/round$round/hsu.filled.gds"
 
 # The rounds change only cells on the routed base layout of release 1.0. The start is the DEF that

@@ -1,6 +1,6 @@
 # Lourmarin-HSU raised-clock (156 MHz) sign-off configuration
 include = ["signoff/hsu_156.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
-name = "hsu_156-$cells"
+name = "hsu_156-$cells$fill"
 design = "design.json"
 patience = 4
 
@@ -9,10 +9,14 @@ patience = 4
 round = "2"
 # Standard-cell Liberty revision: 0.1.3 (the flow platform's copy) or 0.1.4 (the kit's), -D cells=0.1.4
 cells = "0.1.3"
+# Layout whose timing is judged: "" the routed DEF, ".fillnet" the same DEF with the metal fill of the
+# filled GDS added as the grounded special net FILL_METAL (make fill), so that the extraction holds
+# the fill. -D fill=.fillnet with --only timing is the fill-aware timing judgement.
+fill = ""
 
 [files]
 synth = "build/hsu/synth/hsu.synth.v"
-def = "build/hsu_156/round$round/hsu.def"
+def = "build/hsu_156/round$round/hsu$fill.def"
 gds = "build/hsu_156/round$round/hsu.filled.gds"
 
 # The rounds change only cells on the routed base layout. The start is the DEF that the base's

@@ -6,6 +6,7 @@ import fnmatch
 import json
 import multiprocessing
 import os
+import re
 import shutil
 import sys
 import tempfile
@@ -30,11 +31,16 @@ NO_METAL_FILL = (160, 0)
 OUTLINES = [(189, 0), (189, 4)]
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 
+METAL_ORDER = list(METALS)
+
 # Layers whose presence makes an instance a cell rather than a via
 DEVICE_LAYERS = [ACTIV, GATPOLY, CONT, PSD, NWELL, NBULAY] + OUTLINES
 
 started = time.time()
 log_file = None
+
+# Keep-outs around chosen nets, by layer, shared with the layer jobs
+GUARDS = {}
 
 
 def log(message):
@@ -77,7 +83,7 @@ def fill_shapes(largest, pattern, smallest):
     return [shape for number, shape in enumerate(shapes) if shape not in shapes[:number]]
 
 
-def fill_plans(rules):
+def fill_plans(rules, spacings=None):
     plans = {
         "Activ": {
             "layer": ACTIV[0],
@@ -112,12 +118,13 @@ def fill_plans(rules):
             shapes = fill_shapes(rules["MFil_a2"], (rules["MFil_size_x"], rules["MFil_size_y"]),
                                  METAL_FILL_MINIMUM_WIDTH)
             space, spacing, trans_spacing = rules["MFil_b"], rules["MFil_c"], rules["MFil_d"]
+        drawn_spacing = max(spacing, (spacings or {}).get(name, spacing))
         plans[name] = {
             "layer": number,
             "shapes": shapes,
             "space": space,
             "edge": spacing,
-            "keepouts": [((number, 0), spacing), ((number, 2), spacing), (TRANS, trans_spacing),
+            "keepouts": [((number, 0), drawn_spacing), ((number, 2), drawn_spacing), (TRANS, trans_spacing),
                          ((number, 23), 0.0), ((number, 24), 0.0), (NO_METAL_FILL, 0.0)],
             "cells": False,
         }
@@ -257,10 +264,124 @@ def on_grid(fill, grid):
     return kept, dropped
 
 
+# Density rules of one layer
+# Global minimum and maximum, and for Metal1 to Metal5 the minimum and maximum of any window, as
+# fractions. The top metals have global limits only.
+def density_rules(rules, name):
+    if name.startswith("TopMetal"):
+        prefix = name.replace("TopMetal", "TM")
+        return {"global": (rules[f"{prefix}_c"], rules[f"{prefix}_d"]), "window": None}
+    prefix = "M1" if name == "Metal1" else "Mn"
+    return {"global": (rules[f"{prefix}_j"], rules[f"{prefix}_k"]),
+            "window": (rules["MFil_h"], rules["MFil_k"]), "size": rules["MFil_h_w"]}
+
+
+# Windows of the density check
+# Windows of the rule's size step by half of it from the block's lower left corner. Where the last
+# one falls short of the top or right edge, a row or column flush with that edge is added.
+def density_windows(die, size, dbu):
+    box = die.bbox()
+    width, step = um(size, dbu), um(size / 2, dbu)
+
+    def starts(low, high):
+        if high - low <= width:
+            return [low]
+        values = list(range(low, high - width + 1, step))
+        if values[-1] + width < high:
+            values.append(high - width)
+        return values
+
+    return [db.Box(x, y, min(x + width, box.right), min(y + width, box.top))
+            for x in starts(box.left, box.right) for y in starts(box.bottom, box.top)]
+
+
+# Global and window densities of drawn metal with its fill
+def layer_density(layout, top, number, fill, die, limits):
+    dbu = layout.dbu
+    index = layer_index(layout, (number, 0))
+    metal = db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
+    metal = (metal + fill).merged()
+    die_area = die.area()
+    result = {"global": metal.area() / die_area, "windows": None, "boxes": []}
+    if limits["window"]:
+        for window in density_windows(die, limits["size"], dbu):
+            result["boxes"].append((window, metal.area(window) / window.area()))
+        densities = [value for _, value in result["boxes"]]
+        result["windows"] = (min(densities), max(densities), len(densities))
+    return result
+
+
+# Nets of the DEF that it marks as clock nets
+def clock_nets(path):
+    nets = set()
+    section = False
+    name = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("NETS "):
+                section = True
+            elif text.startswith("END NETS"):
+                break
+            elif section:
+                if text.startswith("- "):
+                    name = text.split()[1].replace("\\", "")
+                if name and re.search(r"\+ USE CLOCK\b", text):
+                    nets.add(name)
+    return nets
+
+
+# Keep-out around guarded nets
+# Each class of nets keeps the fill of a wire's own layer a distance away from the wire, and that of
+# the layers just below and above a distance away from its outline, so that the fill adds little
+# capacitance to it. The distances can differ by the wire's layer. The wires come from the routed DEF, whose net names the reader keeps.
+def guard_regions(def_path, lefs, map_file, classes):
+    layout = db.Layout()
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.map_file = map_file
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    config.produce_fills = False
+    config.produce_net_names = True
+    options.lefdef_config = config
+    layout.read(def_path, options)
+    top = top_cell(layout, None)
+    dbu = layout.dbu
+    regions = {name: db.Region() for name in METAL_ORDER}
+    for label, nets, widths in classes:
+        found = set()
+        wires = {}
+        for name, number in METALS.items():
+            index = layer_index(layout, (number, 0))
+            wires[name] = db.Region()
+            if index is None:
+                continue
+            for shape in top.shapes(index).each():
+                net = shape.property(1)
+                if net in nets:
+                    wires[name].insert(shape.polygon)
+                    found.add(net)
+            wires[name].merge()
+        missing = sorted(nets - found)
+        log(f"{label}: {len(found)} of {len(nets)} nets found with wires in {def_path}")
+        if len(missing) > 0.01 * len(nets):
+            raise FillError(f"{label}: {len(missing)} nets have no wires in the DEF, for example {missing[:3]}")
+        for position, name in enumerate(METAL_ORDER):
+            same, below, above = widths.get(name, widths.get("*", (None, None, None)))
+            for other, width in ((name, same), (METAL_ORDER[position - 1] if position else None, below),
+                                 (METAL_ORDER[position + 1] if position + 1 < len(METAL_ORDER) else None, above)):
+                if other and width is not None:
+                    regions[other] += wires[name].sized(um(width, dbu))
+    for name in METAL_ORDER:
+        regions[name].merge()
+    return regions
+
+
 def run_layers(arguments):
-    names, input_path, top_name, memories, over_memories, rules_path, work = arguments
+    names, input_path, top_name, memories, over_memories, rules_path, work, spacings, margin = arguments
     rules = load_rules(rules_path)
-    plans = fill_plans(rules)
+    plans = fill_plans(rules, spacings)
     layout = read_layout(input_path)
     top = top_cell(layout, top_name)
     dbu = layout.dbu
@@ -274,23 +395,88 @@ def run_layers(arguments):
         plan = plans[name]
         kept_clear = [] if name in over_memories else memories
         log(f"{name}: keep-out" + ("" if kept_clear else ", filled over the memories"))
-        area = die.sized(-um(plan["edge"], dbu)) - keepout(layout, top, plan, kept_clear)
+        free = die.sized(-um(plan["edge"], dbu)) - keepout(layout, top, plan, kept_clear)
         if "after" in plan:
             earlier, spacing = plan["after"]
-            area -= placed[earlier].sized(um(spacing, dbu))
-        log(f"{name}: filling {area.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
-        fill, too_close = fill_layer(layout, plan, area)
-        fill, off_grid = on_grid(fill, um(rules["grid"], dbu))
+            free -= placed[earlier].sized(um(spacing, dbu))
+        guard = GUARDS.get(name, db.Region())
+        if not guard.is_empty():
+            log(f"{name}: {guard.area() * dbu * dbu:.0f} um2 kept clear around the guarded nets")
+        limits = density_rules(rules, name) if name in METALS else None
+
+        # Fill, and give the guarded nets' keep-out up where a window would fall short
+        # A window under its limit and margin gets the fill that the keep-out took from it, and the
+        # layer is filled again. Where the layer's global density falls short, the keep-out goes.
+        lifted = db.Region()
+        windows_lifted = []
+        while True:
+            area = free - (guard - lifted)
+            log(f"{name}: filling {area.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
+            fill, too_close = fill_layer(layout, plan, area)
+            fill, off_grid = on_grid(fill, um(rules["grid"], dbu))
+            density = layer_density(layout, top, plan["layer"], fill, die, limits) if limits else None
+            if not density or guard.is_empty() or (guard - lifted).is_empty():
+                break
+            if 100 * density["global"] < 100 * limits["global"][0] + margin:
+                log(f"{name}: global density {100 * density['global']:.2f} % short, keep-out given up")
+                lifted = db.Region(die)
+                continue
+            short = [box for box, value in density["boxes"]
+                     if 100 * value < 100 * limits["window"][0] + margin and box not in windows_lifted]
+            if not short:
+                break
+            log(f"{name}: {len(short)} windows short of {100 * limits['window'][0] + margin:.1f} %, "
+                "keep-out given up in them")
+            for box in short:
+                windows_lifted.append(box)
+                lifted.insert(box)
+            lifted.merge()
         if too_close or off_grid:
             log(f"{name}: left out {too_close} shapes too close to another, {off_grid} off the {rules['grid']} um grid")
         placed[name] = fill
         output_top.shapes(output.layer(plan["layer"], FILL_DATATYPE)).insert(fill)
         fill_area = fill.area() * dbu * dbu
-        results.append((name, fill.count(), fill_area, fill_area / (die.area() * dbu * dbu)))
-        log(f"{name}: {fill.count()} shapes, {fill_area:.0f} um2, {100 * results[-1][3]:.2f} % of the block")
+        results.append((name, fill.count(), fill_area, fill_area / (die.area() * dbu * dbu), density, limits))
+        text = f"{name}: {fill.count()} shapes, {fill_area:.0f} um2, {100 * results[-1][3]:.2f} % of the block"
+        if density:
+            text += f", density {100 * density['global']:.2f} %"
+            if density["windows"]:
+                text += f", windows {100 * density['windows'][0]:.2f} to {100 * density['windows'][1]:.2f} %"
+        log(text)
     path = os.path.join(work, "_".join(names) + ".oas")
     output.write(path)
     return path, results
+
+
+def keepout_widths(items):
+    widths = {}
+    for item in items:
+        layer, _, text = item.rpartition("=")
+        fields = text.split(",")
+        if len(fields) == 2:
+            fields.append(fields[1])
+        if len(fields) != 3 or (layer and layer not in METALS):
+            raise FillError(f"keep-out {item}: expected [LAYER=]SAME,ADJACENT or [LAYER=]SAME,BELOW,ABOVE in um, "
+                            "any may be 'none'")
+        try:
+            widths[layer or "*"] = tuple(None if field == "none" else float(field) for field in fields)
+        except ValueError:
+            raise FillError(f"keep-out {item}: expected numbers in um or 'none'") from None
+    return widths
+
+
+def density_misses(name, density, limits, margin):
+    misses = []
+    low, high = limits["global"]
+    value = 100 * density["global"]
+    if not 100 * low + margin <= value <= 100 * high - margin:
+        misses.append(f"{name} global {value:.2f} %, limits {100 * low:.0f} to {100 * high:.0f} %")
+    if density["windows"]:
+        low, high = limits["window"]
+        least, most = 100 * density["windows"][0], 100 * density["windows"][1]
+        if least < 100 * low + margin or most > 100 * high - margin:
+            misses.append(f"{name} windows {least:.2f} to {most:.2f} %, limits {100 * low:.0f} to {100 * high:.0f} %")
+    return misses
 
 
 def main():
@@ -303,6 +489,20 @@ def main():
     parser.add_argument("--memory", action="append", default=[], help="cell name pattern kept clear of fill")
     parser.add_argument("--over-memories", action="append", default=[], choices=list(METALS),
                         help="metal layer filled over the memories too, at its spacing to their shapes")
+    parser.add_argument("--spacing", action="append", default=[], metavar="LAYER=UM",
+                        help="spacing of a metal layer's fill to its drawn shapes, above the rule's least spacing")
+    parser.add_argument("--def", dest="def_path", help="routed DEF of the layout, for the guarded nets' wires")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file that the DEF needs")
+    parser.add_argument("--map", help="layer map of the DEF")
+    parser.add_argument("--clock-keepout", action="append", default=[], metavar="[LAYER=]SAME,BELOW,ABOVE",
+                        help="keep-out in um around the DEF's clock nets on their layer and on the layers below "
+                             "and above it, for the wires of one layer or of every metal; SAME,ADJACENT gives both "
+                             "neighbours one width, and 'none' leaves a layer out")
+    parser.add_argument("--guard-nets", help="file of further net names, one a line")
+    parser.add_argument("--guard-keepout", action="append", default=[], metavar="[LAYER=]SAME,BELOW,ABOVE",
+                        help="keep-out in um around the listed nets")
+    parser.add_argument("--margin", type=float, default=0.0,
+                        help="density margin in percentage points inside each limit; a layer outside it fails")
     parser.add_argument("--jobs", type=int, default=4, help="layers filled at once")
     parser.add_argument("--log", help="copy of the progress messages")
     arguments = parser.parse_args()
@@ -315,6 +515,38 @@ def main():
             if not os.path.isfile(path):
                 raise FillError(f"{path} is missing")
         memories = arguments.memory or ["RM_IHPSG13_*"]
+        spacings = {}
+        for item in arguments.spacing:
+            name, _, value = item.partition("=")
+            if name not in METALS or not value:
+                raise FillError(f"--spacing {item}: expected LAYER=UM with a metal layer")
+            spacings[name] = float(value)
+
+        # Keep-outs around the guarded nets
+        classes = []
+        if arguments.clock_keepout:
+            if not arguments.def_path:
+                raise FillError("--clock-keepout needs --def")
+            classes.append(("clock nets", clock_nets(arguments.def_path), keepout_widths(arguments.clock_keepout)))
+        if arguments.guard_nets:
+            if not (arguments.def_path and arguments.guard_keepout):
+                raise FillError("--guard-nets needs --def and --guard-keepout")
+            with open(arguments.guard_nets) as handle:
+                nets = {line.split()[0].replace("\\", "") for line in handle
+                        if line.strip() and not line.startswith("#")}
+            classes.append(("listed nets", nets, keepout_widths(arguments.guard_keepout)))
+        if classes:
+            for path in [arguments.def_path, arguments.map] + arguments.lef:
+                if not path or not os.path.isfile(path):
+                    raise FillError(f"the DEF, its map and LEF files are needed: {path} is missing")
+            for label, nets, widths in classes:
+                if not nets:
+                    raise FillError(f"no {label} to keep the fill away from")
+                for layer, (same, below, above) in sorted(widths.items()):
+                    log(f"{label}: {len(nets)} nets, fill kept away from their wires on "
+                        f"{'every metal' if layer == '*' else layer} by {same} um on that layer, "
+                        f"{below} um on the layer below and {above} um on the layer above")
+            GUARDS.update(guard_regions(arguments.def_path, arguments.lef, arguments.map, classes))
 
         # Fill the layers in parallel
         # Activ comes before GatPoly in one job, since poly fill keeps its spacing to the Activ fill.
@@ -324,8 +556,8 @@ def main():
         log(f"{arguments.input}: {len(jobs)} jobs, {arguments.jobs} at once, memories {' '.join(memories)}")
         if arguments.over_memories:
             log(f"filled over the memories: {' '.join(arguments.over_memories)}")
-        tasks = [(names, arguments.input, arguments.top, memories, arguments.over_memories, arguments.rules, work)
-                 for names in jobs]
+        tasks = [(names, arguments.input, arguments.top, memories, arguments.over_memories, arguments.rules, work,
+                  spacings, arguments.margin) for names in jobs]
         with multiprocessing.get_context("fork").Pool(arguments.jobs) as pool:
             outcomes = pool.map(run_layers, tasks, chunksize=1)
 
@@ -340,6 +572,22 @@ def main():
                 info = fill.get_info(index)
                 top.shapes(layout.layer(info.layer, info.datatype)).insert(fill_top.shapes(index))
 
+        log(f"{'layer':10s} {'shapes':>9s} {'area um2':>12s} {'of block':>9s} {'density':>8s} {'windows':>16s}")
+        short = []
+        for path, results in outcomes:
+            for name, count, area, fraction, density, limits in results:
+                line = f"{name:10s} {count:9d} {area:12.0f} {100 * fraction:8.2f}%"
+                if density:
+                    line += f" {100 * density['global']:7.2f}%"
+                    if density["windows"]:
+                        line += f" {100 * density['windows'][0]:7.2f}..{100 * density['windows'][1]:.2f}%"
+                    short += density_misses(name, density, limits, arguments.margin)
+                log(line)
+        for miss in short:
+            log(f"density outside the limits with a margin of {arguments.margin} points: {miss}")
+        if short:
+            raise FillError(f"{len(short)} densities outside the limits with their margin, no GDS written")
+
         # Write through a partial file, so that a stopped run leaves no output
         options = db.SaveLayoutOptions()
         options.format = "GDS2"
@@ -347,10 +595,6 @@ def main():
         layout.write(partial, options)
         os.replace(partial, arguments.output)
 
-        log(f"{'layer':10s} {'shapes':>9s} {'area um2':>12s} {'of block':>9s}")
-        for path, results in outcomes:
-            for name, count, area, fraction in results:
-                log(f"{name:10s} {count:9d} {area:12.0f} {100 * fraction:8.2f}%")
         log(f"wrote {arguments.output}")
     except FillError as error:
         log(f"failed: {error}")
