@@ -154,6 +154,84 @@ def power_table(text):
     return rows
 
 
+# Metal fill in the layout
+# The extraction counts the fill only if the DEF carries it as the wires of a special net.
+def fill_wires(path, name):
+    wires = 0
+    found = False
+    ground = False
+    in_special = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                fields = line.split()
+                if fields[:1] == ["-"]:
+                    if found:
+                        break
+                    found = fields[1:2] == [name]
+                if found:
+                    ground = ground or "GROUND" in fields
+                    if "(" in fields:
+                        wires += 1
+    if not found:
+        raise PowerError(f"{path} has no special net {name}, so it holds no fill")
+    if not ground or wires == 0:
+        raise PowerError(f"the fill net {name} in {path} is not a ground net with wires ({wires} wires)")
+    return wires
+
+
+# Total capacitance of the extracted nets, in pF
+def spef_capacitance(path):
+    units = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "UF": 1e6}
+    scale = None
+    total = 0.0
+    nets = 0
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                value, unit = line.split()[1:3]
+                scale = float(value) * units[unit.upper()]
+            elif line.startswith("*D_NET"):
+                total += float(line.split()[2])
+                nets += 1
+    if scale is None or nets == 0:
+        raise PowerError(f"{path} holds no capacitance unit or no nets")
+    return total * scale, nets
+
+
+# Figures with the fill beside those without it
+# Both sides must come from the same netlist and windows, so that only the parasitics differ.
+def compare(results, baseline_folder):
+    path = os.path.join(baseline_folder, "results.json")
+    if not os.path.isfile(path):
+        raise PowerError(f"{path} is missing, run the check without the fill first")
+    with open(path) as handle:
+        baseline = json.load(handle)
+    if baseline["netlist"] != results["netlist"]:
+        raise PowerError(f"{path} is of the netlist {baseline['netlist']}, not {results['netlist']}")
+    for name in ("idle", "workload"):
+        window = [results["runs"][name]["start"], results["runs"][name]["end"]]
+        if [baseline["runs"][name]["start"], baseline["runs"][name]["end"]] != window:
+            raise PowerError(f"the {name} window differs from that of {path}")
+    rows = [("net capacitance", "pF", baseline["capacitance_pf"], results["capacitance_pf"])]
+    for name in ("idle", "workload"):
+        rows.append((f"{name} clock", "mW", baseline["runs"][name]["clock"], results["runs"][name]["clock"]))
+        rows.append((f"{name} standard cells", "mW", baseline["runs"][name]["cells"], results["runs"][name]["cells"]))
+        rows.append((f"{name} block", "mW", baseline["runs"][name]["block"], results["runs"][name]["block"]))
+    rows.append(("idle against workload", "%", baseline["ratio_pct"], results["ratio_pct"]))
+    print(f"power: without the fill ({baseline['layout']}) and with it ({results['layout']})")
+    print(f"{'figure':<26} {'unit':<4} {'without':>10} {'with':>10} {'change':>9}")
+    for figure, unit, before, after in rows:
+        print(f"{figure:<26} {unit:<4} {before:>10.3f} {after:>10.3f} {after - before:>+9.3f}")
+    if round(results["capacitance_pf"], 3) <= round(baseline["capacitance_pf"], 3):
+        raise PowerError(f"the extraction gives {results['capacitance_pf']:.3f} pF of net capacitance, no more than "
+                         f"{baseline['capacitance_pf']:.3f} pF without the fill, so it holds no fill")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle run against the workload run")
     parser.add_argument("netlist")
@@ -167,8 +245,13 @@ def main():
                         help="command that takes a file list and then the plusargs of a run")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--fill-net", help="special net that holds the metal fill in the layout")
+    parser.add_argument("--baseline", help="work folder of the same check on the layout without the fill")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
+    figures = os.path.join(arguments.work, "results.json")
+    if os.path.exists(figures):
+        os.remove(figures)
     try:
         for path in [arguments.netlist, arguments.layout, arguments.design] + arguments.models + arguments.sdc:
             if not os.path.isfile(path):
@@ -177,6 +260,9 @@ def main():
             bench = json.load(handle).get("bench")
         if not bench or not bench.get("files"):
             raise PowerError(f"{arguments.design} names no testbench")
+        if arguments.fill_net:
+            wires = fill_wires(arguments.layout, arguments.fill_net)
+            print(f"power: fill net {arguments.fill_net} with {wires} wires in {arguments.layout}", flush=True)
 
         # Testbench on the netlist
         module = netlist.read(arguments.netlist, "hsu")
@@ -250,6 +336,25 @@ def main():
                   f"{rows['Macro'][3]:>9.3f} {result['block']:>9.3f}")
         ratio = 100.0 * results["idle"]["cells"] / results["workload"]["cells"]
         block_ratio = 100.0 * results["idle"]["block"] / results["workload"]["block"]
+        capacitance, nets = spef_capacitance(spef)
+        print(f"power: {nets} extracted nets, {capacitance:.3f} pF in all", flush=True)
+
+        # Figures for a later comparison
+        summary = {
+            "layout": arguments.layout,
+            "netlist": os.path.abspath(arguments.netlist),
+            "capacitance_pf": capacitance,
+            "ratio_pct": ratio,
+            "block_ratio_pct": block_ratio,
+            "runs": {name: {"start": result["start"], "end": result["end"], "clock": result["rows"]["Clock"][3],
+                            "cells": result["cells"], "memories": result["rows"]["Macro"][3], "block": result["block"]}
+                     for name, result in results.items()},
+        }
+        with open(figures, "w") as handle:
+            json.dump(summary, handle, indent=1)
+        if arguments.baseline:
+            compare(summary, arguments.baseline)
+
         print(f"power: block, memories included: idle is {block_ratio:.1f}% of the workload")
         print(f"power: idle standard-cell power is {ratio:.1f}% of full load, limit {LIMIT_PCT:.0f}%")
         if ratio > LIMIT_PCT:

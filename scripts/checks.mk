@@ -16,6 +16,12 @@ CHECK_DESIGN ?= design.json
 # for the testbench runs that give the activity.
 CHECK_ENV ?=
 CHECK_BENCH_ARGS ?=
+# FILL_LAYOUT names the same layout with its metal fill as the grounded special net FILL_METAL, such as
+# a round's hsu.fillnet.def. The clock and power checks then run a second time on its extraction,
+# which counts every coupling to the fill as capacitance to ground, the most that floating fill adds.
+FILL_LAYOUT ?=
+CHECK_FILL_NET := FILL_METAL
+CHECK_FILL_DEF = $(OWN_CHECKS)/$(CHECK_STAGE)/hsu.fillnet.def
 BENCH_TOP = $(shell python3 -c 'import json; print((json.load(open("$(CHECK_DESIGN)"))["bench"] or {}).get("top", ""))' 2> /dev/null)
 
 include tools/checks.mk
@@ -35,14 +41,35 @@ $(CELL_MODELS): scripts/liberty_models.py
 
 LAYOUT_SESSION = PLATFORM_DIR=$(CHECK_PLATFORM) openroad -no_init -exit
 
-.PHONY: check-own check-scan check-xstate check-idle-power check-tm2 check-clocks
+OWN_CHECK_NAMES = check-scan check-xstate check-idle-power $(if $(FILL_LAYOUT),check-idle-power-fill) check-tm2 \
+	check-clocks $(if $(FILL_LAYOUT),check-clocks-fill)
+
+.PHONY: check-own check-scan check-xstate check-idle-power check-idle-power-fill check-tm2 check-clocks check-clocks-fill
 check-own:
-	@status=0; \
-	for check in check-scan check-xstate check-idle-power check-tm2 check-clocks; do \
+	@status=0; results=""; \
+	for check in $(OWN_CHECK_NAMES); do \
 		echo "check-own: $$check"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "check-own: $$check failed"; status=1; }; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then \
+			results="$$results $$check=passed"; \
+		else \
+			echo "check-own: $$check failed"; results="$$results $$check=FAILED"; status=1; \
+		fi; \
 	done; \
+	echo "check-own: results in $(OWN_CHECKS)"; \
+	for result in $$results; do printf '  %-24s %s\n' $${result%=*} $${result#*=}; done; \
 	exit $$status
+
+# Copy of the layout with the fill
+# The copy is taken again whenever it differs, and refused when the fill is older than the layout
+# or the filled GDS that it was made from.
+$(CHECK_FILL_DEF): FORCE
+	@test -n "$(FILL_LAYOUT)" || { echo "checks: FILL_LAYOUT names no layout with the fill"; exit 1; }
+	@test -s $(FILL_LAYOUT) || { echo "checks: $(FILL_LAYOUT) is missing, make it with make fill first"; exit 1; }
+	@for source in $(patsubst %.fillnet.def,%.def,$(FILL_LAYOUT)) $(patsubst %.fillnet.def,%.filled.gds,$(FILL_LAYOUT)); do \
+		if [ $$source -nt $(FILL_LAYOUT) ]; then echo "checks: $(FILL_LAYOUT) is older than $$source, make it again with make fill"; exit 1; fi; \
+	done
+	@mkdir -p $(@D)
+	@cmp -s $(FILL_LAYOUT) $@ || { echo "checks: copying $(FILL_LAYOUT) to $@"; cp $(FILL_LAYOUT) $@; }
 
 # Scan shift through every chain
 check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
@@ -61,6 +88,17 @@ check-idle-power: $(CHECK_NETLIST) $(CHECK_DEF) $(CELL_MODELS)
 		--idle "+test=idle +seed=2 $(CHECK_BENCH_ARGS)" --workload "+test=workload +seed=1 $(CHECK_BENCH_ARGS)" \
 		--simulator "$(ACTIVITY_SIMULATOR)" --threads $(CHECK_THREADS) --work $(OWN_CHECKS)/power
 
+# Idle power with the fill, beside the figures of check-idle-power
+# The runs and their windows are those of check-idle-power, so only the parasitics differ.
+check-idle-power-fill: $(CHECK_NETLIST) $(CHECK_FILL_DEF) $(CELL_MODELS)
+	@test $(OWN_CHECKS)/power/results.json -nt $(CHECK_DEF) \
+		|| { echo "check-idle-power-fill: no power figures of $(CHECK_DEF), run make check-idle-power first"; exit 1; }
+	$(CHECK_ENV) PLATFORM_DIR=$(CHECK_PLATFORM) python3 scripts/check_idle_power.py $(CHECK_NETLIST) --def $(CHECK_FILL_DEF) \
+		--fill-net $(CHECK_FILL_NET) --baseline $(OWN_CHECKS)/power \
+		--sdc sdc/func.sdc --models $(CELL_MODELS) $(MEMORY_MODELS) --design $(CHECK_DESIGN) \
+		--idle "+test=idle +seed=2 $(CHECK_BENCH_ARGS)" --workload "+test=workload +seed=1 $(CHECK_BENCH_ARGS)" \
+		--simulator "$(ACTIVITY_SIMULATOR)" --threads $(CHECK_THREADS) --work $(OWN_CHECKS)/power_fill
+
 # TopMetal2 wide-line spacing
 check-tm2: $(TM2_LAYOUT)
 	python3 scripts/check_tm2.py $(TM2_LAYOUT) --map $(CHECK_PLATFORM)/sg13g2.map \
@@ -76,12 +114,50 @@ check-clocks: $(OWN_CHECKS)/floorplan/hsu.def $(CHECK_DEF) $(SYNTH_NETLIST)
 	grep -E '^(count|synthesized|floorplan|utilization)' $(OWN_CHECKS)/clocks/utilization.log; \
 	for corner in slow fast; do \
 		echo "check-clocks: clock tree of $(CHECK_DEF) at the $$corner corner"; \
+		rm -f $(OWN_CHECKS)/clocks/summary_$$corner.txt; \
 		$(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_DEF) CHECK_SDC=sdc/func.sdc CHECK_LIMIT_FILES="$(wildcard sdc/*.sdc)" \
-			CHECK_REPORT=$(OWN_CHECKS)/clocks/regions_$$corner.txt \
+			CHECK_REPORT=$(OWN_CHECKS)/clocks/regions_$$corner.txt CHECK_SUMMARY=$(OWN_CHECKS)/clocks/summary_$$corner.txt \
 			$(LAYOUT_SESSION) scripts/clock_tree.tcl > $(OWN_CHECKS)/clocks/$$corner.log 2>&1 || status=1; \
 		grep -E '^(clocks|check|corner|slow|fast|  )' $(OWN_CHECKS)/clocks/$$corner.log; \
 	done; \
 	test $$status -eq 0 || echo "check-clocks: FAIL, logs in $(OWN_CHECKS)/clocks"; \
+	exit $$status
+
+# Clock tree with the fill, against the figures of check-clocks
+# Each corner's session fails as check-clocks does, and also when its tree differs from the one
+# without the fill or gains no wire capacitance. The two are set side by side in CLOCK_FILL_TABLE.
+CLOCKS_FILL = $(OWN_CHECKS)/clocks_fill
+CLOCK_FILL_TABLE = $(CLOCKS_FILL)/tree_with_fill.txt
+CLOCK_FILL_COLUMNS := '%-6s  %-20s  %-14s  %-4s  %9s  %9s  %8s\n' corner clock figure unit without with change
+
+check-clocks-fill: $(CHECK_FILL_DEF)
+	@mkdir -p $(CLOCKS_FILL)
+	@rm -f $(CLOCK_FILL_TABLE) $(CLOCKS_FILL)/change_*.txt
+	@status=0; \
+	for corner in slow fast; do \
+		baseline=$(OWN_CHECKS)/clocks/summary_$$corner.txt; \
+		if [ ! $$baseline -nt $(CHECK_DEF) ]; then \
+			echo "check-clocks-fill: no figures of $(CHECK_DEF) at the $$corner corner, run make check-clocks first"; \
+			status=1; continue; \
+		fi; \
+		echo "check-clocks-fill: clock tree of $(CHECK_FILL_DEF) at the $$corner corner"; \
+		rm -f $(CLOCKS_FILL)/summary_$$corner.txt; \
+		$(CHECK_ENV) CHECK_CORNER=$$corner CHECK_DEF=$(CHECK_FILL_DEF) CHECK_SDC=sdc/func.sdc CHECK_LIMIT_FILES="$(wildcard sdc/*.sdc)" \
+			CHECK_REPORT=$(CLOCKS_FILL)/regions_$$corner.txt CHECK_SUMMARY=$(CLOCKS_FILL)/summary_$$corner.txt \
+			CHECK_FILL_NET=$(CHECK_FILL_NET) CHECK_BASELINE=$$baseline CHECK_FILL_TABLE=$(CLOCKS_FILL)/change_$$corner.txt \
+			$(LAYOUT_SESSION) scripts/clock_tree.tcl > $(CLOCKS_FILL)/$$corner.log 2>&1 || status=1; \
+		grep -E '^(clocks|check|corner|slow|fast|  )' $(CLOCKS_FILL)/$$corner.log; \
+	done; \
+	if [ -s $(CLOCKS_FILL)/change_slow.txt ] && [ -s $(CLOCKS_FILL)/change_fast.txt ]; then \
+		{ echo "# Clock tree of $(CHECK_DEF) without the fill and of $(FILL_LAYOUT) with it,"; \
+		  echo "# from make check-clocks and check-clocks-fill, without the SDC's derates."; \
+		  printf $(CLOCK_FILL_COLUMNS); \
+		  cat $(CLOCKS_FILL)/change_slow.txt $(CLOCKS_FILL)/change_fast.txt; } > $(CLOCK_FILL_TABLE); \
+		echo "check-clocks-fill: both sides in $(CLOCK_FILL_TABLE)"; \
+	else \
+		status=1; \
+	fi; \
+	test $$status -eq 0 || echo "check-clocks-fill: FAIL, logs in $(CLOCKS_FILL)"; \
 	exit $$status
 
 # Hold buffers by endpoint class

@@ -12,6 +12,13 @@ proc check_setting {name {default ""}} {
   exit 1
 }
 
+proc optional_setting {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return ""
+}
+
 proc check_file {path} {
   if {![file isfile $path]} {
     puts "check: $path is missing"
@@ -72,4 +79,24 @@ proc layout_parasitics {} {
   estimate_parasitics -placement
   puts "check: parasitics estimated from the placement"
   return estimated
+}
+
+# Metal fill held as a special net
+# An extraction counts the fill only if the DEF carries it as wires, so a layout that is read for its
+# fill must hold the net with shapes.
+proc fill_shapes {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    puts "check: the layout has no fill net $name"
+    exit 1
+  }
+  set shapes 0
+  foreach wire [$net getSWires] {
+    incr shapes [llength [$wire getWires]]
+  }
+  if {![$net isSpecial] || [$net getSigType] ne "GROUND" || $shapes == 0} {
+    puts "check: the fill net $name has $shapes shapes and signal type [$net getSigType], expected a grounded special net with shapes"
+    exit 1
+  }
+  return $shapes
 }

@@ -21,6 +21,15 @@ VIEW_LIBRARIES_typ = $(VIEW_CELL_LIBERTY)/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_LIBRARIES_fast = $(VIEW_CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(KIT_MEMORIES)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
+# Metal fill in the parasitics
+# The parasitics are extracted from the round's DEF with its metal fill as the grounded special net
+# FILL_METAL (hsu.fillnet.def, made by make fill), so each coupling to the fill counts as capacitance
+# to ground, the most that floating fill adds. VIEW_FILL=0 extracts the routed DEF without the fill.
+VIEW_FILL ?= 1
+VIEW_DEF_NAME_0 := hsu.def
+VIEW_DEF_NAME_1 := hsu.fillnet.def
+VIEW_DEF_NAME = $(or $(VIEW_DEF_NAME_$(VIEW_FILL)),$(error VIEW_FILL is 0 or 1, not $(VIEW_FILL)))
+
 # Extraction and abstracts
 # The routed DEF names the platform's generated vias, so the extraction reads it with the platform's
 # LEF files, as the layout flow and sign-off do. The sessions that link the netlist read the kit's.
@@ -169,6 +178,9 @@ define views_rules
 $(4)/logs/views.sha256: FORCE
 	@test -s $(2) && test -s $(3) && test -s $(7) \
 		|| { echo "$(1): no routed layout at $(2), $(3) and $(7), $(strip $(6))"; exit 1; }
+	@$$(if $$(filter %.fillnet.def,$(7)),for source in $$(patsubst %.fillnet.def,%.def,$(7)) $(3); do \
+		if [ $$$$source -nt $(7) ]; then echo "$(1): $(7) is older than $$$$source and must be made again by make fill"; exit 1; fi; \
+	done,true)
 	$$(call write_stamp,$(2) $(3) $(7) $$(VIEW_INPUTS),CORE_PERIOD=$(5))
 
 $(4)/logs/layout.done: $(4)/logs/views.sha256
@@ -202,12 +214,13 @@ $(1): $(4)/views.txt
 endef
 
 # Views of both revisions
-# Each revision's views come from the routed database, DEF and filled GDS of its last ECO round.
+# Each revision's views come from the routed database, the DEF that VIEW_FILL names and the filled GDS
+# of its last ECO round.
 # The names are expanded when the rules run, after the ECO's settings are read.
 views_round = $(1)/round$(lastword $(2))
 $(eval $(call views_rules,views,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.odb,\
 	$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.filled.gds,build/hsu_150/views,$$(ECO_150_PERIOD),\
-	run make eco-150 and make fill first,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/hsu.def))
+	run make eco-150 and make fill first,$$(call views_round,$$(ECO_150),$$(ECO_150_ROUNDS))/$$(VIEW_DEF_NAME)))
 $(eval $(call views_rules,views-156,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.odb,\
 	$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.filled.gds,build/hsu_156/views,$$(ECO_156_PERIOD),\
-	run make eco-156 and make fill first,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/hsu.def))
+	run make eco-156 and make fill first,$$(call views_round,$$(ECO_156),$$(ECO_156_ROUNDS))/$$(VIEW_DEF_NAME)))
