@@ -9,7 +9,7 @@ ECO_150_PERIOD := 6.6667
 ECO_150_ROUNDS := 1
 ECO_156 := build/hsu_156
 ECO_156_PERIOD := 6.4103
-ECO_156_ROUNDS := 1 2
+ECO_156_ROUNDS := 1 2 3
 
 # Second cell library
 # Rounds from release 1.1 on are repaired against the flow platform's cell Liberty (revision 0.1.3)
@@ -30,10 +30,11 @@ eco_log = $(abspath $(1)/flow)/logs/ihp-sg13g2/hsu/round$(2)/eco_round$(2).log
 # constraints and change lists into the round's folder. The flow's final report and GDS merge then
 # run on that database as the fill stage of the round's variant.
 # $(1) revision folder, $(2) round, $(3) round script, $(4) period, $(5) previous database,
-# $(6) target that makes it, $(7) further settings of the round
+# $(6) targets that make it and the further inputs, $(7) further settings of the round, $(8) further
+# input files
 define eco_round
 $(1)/stamps/round$(2).sha256: $(6) FORCE
-	$$(call write_stamp,$(5) eco/round.tcl $(3) $$(ECO_REPAIR) $$(SDC_FILES) $$(FLOW_FILES),CORE_PERIOD=$(4) $(7))
+	$$(call write_stamp,$(5) eco/round.tcl $(3) $$(ECO_REPAIR) $$(SDC_FILES) $$(FLOW_FILES) $(8),CORE_PERIOD=$(4) $(7))
 
 $(1)/round$(2)/hsu.gds: $(1)/stamps/round$(2).sha256
 	@echo "eco: $(1) round $(2) from $(5)"
@@ -68,6 +69,17 @@ $(1)/round$(2)/classes.txt: $(1)/round$(2)/hsu.gds scripts/eco_classes.tcl
 	cat $$@
 endef
 
+# Round timed with the previous round's fill
+# The round repairs a copy of the previous round's database with the fill of that round's filled GDS
+# in its extraction (eco/fill_timing.tcl), on both cell libraries.
+# $(1) revision folder, $(2) round, $(3) round script, $(4) period
+eco_previous = $(1)/round$(shell expr $(2) - 1)
+define eco_fill_round
+$(call eco_round,$(1),$(2),$(3),$(4),$(call eco_previous,$(1),$(2))/hsu.odb,$(call eco_previous,$(1),$(2))/hsu.fillnet.def,\
+ECO_SECOND_CELLS=$$(ECO_SECOND_CELLS) ECO_FILL_SHAPES=$(abspath $(call eco_previous,$(1),$(2))/hsu.fill.txt),\
+eco/fill_timing.tcl $(call eco_previous,$(1),$(2))/hsu.fill.txt)
+endef
+
 # Checks of a revision's last round
 # Its netlist is proved against the RTL, its memories stand where the base's stand, and the own checks
 # run on it at the revision's period. Its GDS gets the density fill (make fill-150, fill-156).
@@ -93,11 +105,12 @@ eco-floorplan-$(1): $(2)/round$(lastword $(3))/hsu.gds $$(FINAL_DEF)
 
 $$(eval $$(call stage_views,eco$(1),$(2)/round$(lastword $(3))/hsu.odb))
 
-fill-$(1): $(2)/round$(lastword $(3))/hsu.filled.gds
+fill-$(1): $(2)/round$(lastword $(3))/hsu.filled.gds $(2)/round$(lastword $(3))/hsu.fillnet.def
 
 check-own-$(1): eco-$(1)
 	$$(MAKE) --no-print-directory check-own OWN_CHECKS=$(2)/checks CHECK_STAGE=eco$(1) \
-		TM2_LAYOUT=$(2)/round$(lastword $(3))/hsu.gds CHECK_ENV=CORE_PERIOD=$(4) CHECK_BENCH_ARGS=+period_ns=$(4)
+		TM2_LAYOUT=$(2)/round$(lastword $(3))/hsu.gds FILL_LAYOUT=$(2)/round$(lastword $(3))/hsu.fillnet.def \
+		CHECK_ENV=CORE_PERIOD=$(4) CHECK_BENCH_ARGS=+period_ns=$(4)
 endef
 
 # Base revision
@@ -108,6 +121,7 @@ $(eval $(call eco_checks,150,$(ECO_150),$(ECO_150_ROUNDS),$(ECO_150_PERIOD)))
 # Round 1 is that of release 1.0, repaired against the platform's cell Liberty alone.
 $(eval $(call eco_round,$(ECO_156),1,eco/round1.tcl,$(ECO_156_PERIOD),$(FINAL_DB),$(FINAL_DEF)))
 $(eval $(call eco_round,$(ECO_156),2,eco/round2.tcl,$(ECO_156_PERIOD),$(ECO_156)/round1/hsu.odb,$(ECO_156)/round1/hsu.gds,ECO_SECOND_CELLS=$(ECO_SECOND_CELLS)))
+$(eval $(call eco_fill_round,$(ECO_156),3,eco/round3.tcl,$(ECO_156_PERIOD)))
 $(eval $(call eco_checks,156,$(ECO_156),$(ECO_156_ROUNDS),$(ECO_156_PERIOD)))
 
 # Both revisions

@@ -6,7 +6,7 @@ patience = 4
 
 # Timing ECO round whose layout is judged: -D round=N judges an earlier one
 [vars]
-round = "2"
+round = "3"
 # Standard-cell Liberty revision: 0.1.3 (the flow platform's copy) or 0.1.4 (the kit's), -D cells=0.1.4
 cells = "0.1.3"
 # Layout whose timing is judged: "" the routed DEF, ".fillnet" the same DEF with the metal fill of the
