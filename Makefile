@@ -51,12 +51,14 @@ help:
 	@echo "  equiv       the routed netlist proved equal to the RTL (equiv-synth: the synthesized one)"
 	@echo "  early       sign-off's constraint checks on the placed design"
 	@echo "  check-floorplan, check-flow   the placed and the routed layout against the plan"
-	@echo "  picture     a picture of the routed layout (doc-picture: its copy in doc/)"
+	@echo "  picture     a picture of the raised clock's last round (doc-picture: its copy in doc/)"
 	@echo "  bench       sign-off's design, testbench, coverage and mutant checks"
 	@echo "  check-own   the project's own checks: scan, four-state, idle power, TopMetal2, clocks"
 	@echo "  eco         the timing-ECO rounds of both revisions (eco-equiv, eco-floorplan: their checks)"
-	@echo "  fill        the density fill of both revisions' final GDS"
-	@echo "  signoff     both revisions on both cell libraries, and their own checks (SIGNOFF_FLAGS=--record or --release)"
+	@echo "  fill        the density fill of both revisions' final GDS, and each layout with its fill as a net"
+	@echo "  signoff     both revisions on both cell libraries, with and without the fill in the timing, and"
+	@echo "              their own checks (SIGNOFF_FLAGS=--record or --release)"
+	@echo "  release-check   the DEF files of releases 1.0 and 1.1 rebuilt byte for byte"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
 
@@ -215,26 +217,44 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # Release sign-off: each revision's last ECO round, with its fill, judged on both cell libraries,
-# then the own checks of both layouts. The runs go one at a time: a whole run's own process reached
-# 15 GB and its DRC 9 GB, and two side by side with a third DRC ran the machine's 47 GB out of memory
-# (run S08). Each run writes to build/signoff/CONFIG-CELLS. SIGNOFF_FLAGS passes --record or
-# --release to every run.
+# with and without the fill in its timing, and the own checks of both layouts. The whole runs go one
+# at a time: one peaks at 38.8 GB of the machine's 47 (run S08), and two side by side ran it out of
+# memory. Each writes to build/signoff/CONFIG-CELLS, and SIGNOFF_FLAGS passes --record or --release
+# to it. The four fill-aware timing judgements (the timing of each layout with its metal fill in the
+# extraction, into build/signoff/CONFIG-CELLS.fillnet) need about 25 GB together (run S10), so they
+# run side by side, ahead of the whole runs, while the own checks run.
 SIGNOFF_CONFIGS := signoff/hsu_150.toml signoff/hsu_156.toml
 SIGNOFF_CELLS := 0.1.3 0.1.4
 SIGNOFF_THREADS ?= 12
+SIGNOFF_FILL_THREADS ?= 3
 SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco eco-floorplan eco-equiv fill || status=1; \
+	mkdir -p build/signoff; \
+	echo "signoff: fill-aware timing of both revisions on both cell libraries, side by side"; \
+	runs=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		for cells in $(SIGNOFF_CELLS); do \
+			log=build/signoff/$$(basename $$config .toml)-$$cells.fillnet.log; \
+			signoff run $$config -D cells=$$cells -D fill=.fillnet --only timing -j $(SIGNOFF_FILL_THREADS) > $$log 2>&1 & \
+			runs="$$runs $$!:$$log"; \
+		done; \
+	done; \
+	$(MAKE) --no-print-directory check-own-150 || status=1; \
+	$(MAKE) --no-print-directory check-own-156 || status=1; \
+	for run in $$runs; do \
+		wait $${run%%:*} || status=1; \
+		echo "signoff: $${run#*:}"; \
+		grep -E '^(FAIL|SIGNOFF)|^ +fail ' $${run#*:}; \
+	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		for cells in $(SIGNOFF_CELLS); do \
 			echo "signoff: $$config on cell library $$cells"; \
 			signoff run $$config -D cells=$$cells -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 		done; \
 	done; \
-	$(MAKE) --no-print-directory check-own-150 || status=1; \
-	$(MAKE) --no-print-directory check-own-156 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: failed"; fi; \
 	exit $$status
 
@@ -261,21 +281,6 @@ check-flow: $(ROUTE_DB)
 	python3 flow/check_flow.py --session-log $(CHECKS)/flow.log --route-log $(FLOW_LOGS)/5_2_route.log \
 		--drc-report $(FLOW_REPORTS)/5_route_drc.rpt --pending signoff/pending
 
-# Picture of the routed layout
-LAYOUT_PICTURE := $(BUILD)/layout.png
-
-.PHONY: picture
-picture: $(FINAL_DEF)
-	@echo "picture: $(LAYOUT_PICTURE)"
-	@QT_QPA_PLATFORM=offscreen HSU_DEF=$(abspath $(FINAL_DEF)) HSU_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
-		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/picture.log; exit 1; }
-
-# Small copy of the picture for the README, in 64 colours
-.PHONY: doc-picture
-doc-picture: picture
-	convert $(LAYOUT_PICTURE) -resize 520x -strip -colors 64 doc/layout.png
-
 # Continuous integration
 .PHONY: ci
 ci:
@@ -295,8 +300,8 @@ ci:
 	@$(MAKE) --no-print-directory eco eco-floorplan
 	@echo "ci: 8 of 9, equivalence of each revision's last round with the RTL"
 	@$(MAKE) --no-print-directory eco-equiv
-	@echo "ci: 9 of 9, the release 1.0 layouts rebuilt byte for byte"
-	@$(MAKE) --no-print-directory release-1.0-check
+	@echo "ci: 9 of 9, the release 1.0 and 1.1 layouts rebuilt byte for byte"
+	@$(MAKE) --no-print-directory release-check
 	@echo "ci: all passed"
 
 # Own checks of the layout
@@ -307,6 +312,25 @@ include eco/eco.mk
 
 # Density fill of the final layouts
 include scripts/fill.mk
+
+# Picture of the routed layout
+# It shows the raised clock's last ECO round, the layout of the latest release; PICTURE_DEF names
+# another DEF, such as $(FINAL_DEF) for the release 1.0 base.
+LAYOUT_PICTURE := $(BUILD)/layout.png
+PICTURE_ROUND := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))
+PICTURE_DEF ?= $(PICTURE_ROUND)/hsu.def
+
+.PHONY: picture
+picture: $(if $(filter $(PICTURE_ROUND)/hsu.def,$(PICTURE_DEF)),$(PICTURE_ROUND)/hsu.gds,$(PICTURE_DEF))
+	@echo "picture: $(LAYOUT_PICTURE) from $(PICTURE_DEF)"
+	@QT_QPA_PLATFORM=offscreen HSU_DEF=$(abspath $(PICTURE_DEF)) HSU_PICTURE=$(abspath $(LAYOUT_PICTURE)) \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/picture.log; exit 1; }
+
+# Small copy of the picture for the README, in 64 colours
+.PHONY: doc-picture
+doc-picture: picture
+	convert $(LAYOUT_PICTURE) -resize 520x -strip -colors 64 doc/layout.png
 
 # Picture of the fill beside a memory, from the raised revision's filled GDS
 # doc/fill.png is a copy in 64 colours; the script fails on a window without fill.
@@ -324,10 +348,18 @@ doc-fill-picture: fill-picture
 
 # Release 1.0 rebuilt
 # The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
-# byte for byte. tests/cases/release-1.0.sha256 holds their hashes.
+# byte for byte, and the base's round 1 and the raised clock's round 2 those of release 1.1.
+# tests/cases/release-1.0.sha256 and release-1.1.sha256 hold their hashes.
 RELEASE_1_0_HASHES := tests/cases/release-1.0.sha256
+RELEASE_1_1_HASHES := tests/cases/release-1.1.sha256
 
-.PHONY: release-1.0-check
+.PHONY: release-check release-1.0-check release-1.1-check
+release-check: release-1.0-check release-1.1-check
+
 release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
 	@echo "release-1.0-check: $(FINAL_DEF) and $(ECO_156)/round1/hsu.def against $(RELEASE_1_0_HASHES)"
 	@sed -e 's|  BUILD/|  $(BUILD)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_0_HASHES) | sha256sum --check --strict
+
+release-1.1-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round2/hsu.gds
+	@echo "release-1.1-check: $(ECO_150)/round1/hsu.def and $(ECO_156)/round2/hsu.def against $(RELEASE_1_1_HASHES)"
+	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_1_HASHES) | sha256sum --check --strict
