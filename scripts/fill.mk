@@ -52,7 +52,8 @@ endef
 # make build/hsu_150/round1/hsu.filled.gds fills build/hsu_150/round1/hsu.gds, with the keep-outs
 # drawn from hsu.def beside it. The stamp holds the hashes of the GDS, the DEF, the scripts, the rule
 # values and the net list, and the settings, so the copy is redone when one of them changes.
-.PRECIOUS: %.filled.sha256
+# The filled copy and the DEF with the fill are kept when only a later round asks for them.
+.PRECIOUS: %.filled.sha256 %.filled.gds %.fillnet.def
 %.filled.sha256: %.gds FORCE
 	$(call write_stamp,$< $(call fill_stamp_inputs,$*),$(FILL_SETTINGS) $(call fill_options,$*))
 
