@@ -7,13 +7,14 @@ at 150 MHz and the raised-clock revision at 156 MHz. The ports and registers
 themselves are specified in the Lourmarin-HSU interface specification. This
 page tells you what the block expects at its boundary and what it hands you.
 
-Every figure below was read from the layouts of release 1.1:
+Every figure below was read from these layouts:
 
 * Base: timing-ECO round 1 of the base revision (run E3), which added 24
   hold cells to the routed layout of release 1.0 (run R17) and resized one.
-* Raised: timing-ECO round 2 of the raised revision (run E2), on round 1 of
-  release 1.0 (run E1). The two rounds together resized 121 cells, moved 38
-  and added 24.
+  It is the layout of release 1.1.
+* Raised: timing-ECO round 3 of the raised revision (run E4), on rounds 1
+  and 2 of releases 1.0 and 1.1 (runs E1 and E2). The three rounds together
+  added 89 cells, resized 247 and moved 96.
 
 Every round kept the logic, pins, outline and clock tree of the release 1.0
 base. Both revisions are timed with revision 0.1.4 of the kit's standard-cell
@@ -64,20 +65,28 @@ left out. Min is the earliest early arrival and max the latest late arrival.
 Mean is the mean over the registers of the midpoint between early and late
 arrival, which is the arrival that the port budgets count from. Skew is max
 minus min, so it includes the derates. The figures were read from
-``clock_insertion.txt`` in the views of each revision, on revision 0.1.4 of
-the cells' Liberty. The two revisions differ by 1 ps at most, since no ECO
-round changed a clock cell.
+``clock_insertion.txt`` in the views of each revision (commit 3cb13ae), on
+revision 0.1.4 of the cells' Liberty, with the metal fill in the
+parasitics. No ECO round changed a clock cell, but the fill beside the two
+revisions' wires differs, and the raised revision's core_clk arrives up to
+20 ps later.
 
-======  ========  =========  ======  ======  ======  ======
-Corner  Clock     Registers  Min     Mean    Max     Skew
-======  ========  =========  ======  ======  ======  ======
-slow    core_clk  19,084     1.877   2.256   2.599   0.722
-slow    reg_clk   83         0.392   0.437   0.483   0.091
-typ     core_clk  19,084     1.231   1.472   1.710   0.479
-typ     reg_clk   83         0.255   0.287   0.319   0.064
-fast    core_clk  19,084     0.845   1.024   1.202   0.357
-fast    reg_clk   83         0.178   0.203   0.228   0.050
-======  ========  =========  ======  ======  ======  ======
+======  ===================  =========  ======  ======  ======  ======
+Corner  Clock                Registers  Min     Mean    Max     Skew
+======  ===================  =========  ======  ======  ======  ======
+slow    core_clk, base       19,084     1.931   2.304   2.651   0.720
+slow    core_clk, raised     19,084     1.951   2.321   2.665   0.714
+slow    reg_clk              83         0.396   0.441   0.487   0.091
+typ     core_clk, base       19,084     1.267   1.504   1.745   0.478
+typ     core_clk, raised     19,084     1.280   1.515   1.753   0.473
+typ     reg_clk              83         0.257   0.289   0.322   0.065
+fast    core_clk, base       19,084     0.868   1.045   1.223   0.355
+fast    core_clk, raised     19,084     0.875   1.052   1.230   0.355
+fast    reg_clk              83         0.179   0.204   0.230   0.051
+======  ===================  =========  ======  ======  ======  ======
+
+Without the fill (``make views VIEW_FILL=0``) the mean core_clk arrival is
+2.256 ns (slow), 1.472 ns (typical) and 1.024 ns (fast) in both revisions.
 
 The views of release 1.0, on revision 0.1.3, gave a skew of 0.497 ns at the
 slow corner. Revision 0.1.4 gives each input pin a range of capacitance, and
@@ -131,17 +140,17 @@ and the hand-off constraints add that register's arrival at the corner in. A
 early one, as OpenSTA does for a reference pin. An input delay adds the
 arrival and an output delay subtracts it.
 
-At the slow corner of the base revision, that register on core_clk
-(``u_readout.lanes[4].seam.u_row.row[56]$_DFF_P_``) is reached at 2.056355 ns
-early and 2.455320 ns late. The raster inputs then read ``-max 5.1220``
-(2.66668 + 2.455320) and ``-min 2.0564``, and ``ras_tready`` reads ``-max
-0.2114`` (2.66668 - 2.455320) and ``-min -2.0564``. On reg_clk the register
-is reached at 0.393560 and 0.480115 ns, so ``reg_req`` reads ``-max 9.4801``
-(9.0 + 0.480115) and ``-min 0.3936``. In the raised revision the register
-nearest the mean on core_clk is another one
-(``u_lbuf.g_pair[4].u_pair.din[0]$_DFF_P_``), reached at 2.036285 and
-2.476043 ns. Each file lists its own arrivals and these sums in its first
-lines.
+At the slow corner of the base revision, with the fill in the parasitics,
+that register on core_clk
+(``u_readout.u_xbar.select[20].u_select.buffer[95]$_DFF_P_``) is reached at
+2.098539 ns early and 2.508802 ns late. The raster inputs then read ``-max
+5.1755`` (2.66668 + 2.508802) and ``-min 2.0985``, and ``ras_tready`` reads
+``-max 0.1579`` (2.66668 - 2.508802) and ``-min -2.0985``. On reg_clk the
+register is reached at 0.397705 and 0.484724 ns, so ``reg_req`` reads ``-max
+9.4847`` (9.0 + 0.484724) and ``-min 0.3977``. In the raised revision the register nearest the mean on core_clk is
+``u_lbuf.g_pair[7].u_pair.capture[56]$_DFF_P_``, reached at 2.096987 and
+2.544813 ns. Each file lists its
+own arrivals and these sums in its first lines.
 
 Pins
 ----
@@ -272,57 +281,43 @@ Fill
 ----
 
 The GDS of each revision holds metal fill on Metal1 to TopMetal2 and active
-fill, drawn by ``make fill`` into the block's top cell with the sizes,
-spacings and keep-outs of the kit's fill rules. Metal5 is filled over the
-memories too, which draw nothing above Metal4. The rows themselves are full
-of filler cells (sg13g2_fill_1 to sg13g2_fill_8). Sign-off checks the kit's
-density rules on the filled GDS, and its DRC and LVS read the same file.
+fill, drawn by ``make fill`` into the block's top cell with the sizes and
+spacings of the kit's fill rules. Metal5 is filled over the memories too,
+which draw nothing above Metal4. The rows themselves are full of filler
+cells (sg13g2_fill_1 to sg13g2_fill_8). Sign-off checks the kit's density
+rules on the filled GDS, and its DRC and LVS read the same file.
 
-.. list-table:: Fill of the base revision (``hsu.filled.log`` of run S08), the raised one within 0.1%
-   :header-rows: 1
+The fill keeps away from the wires whose timing it would cost most (run
+F03). It stays 1 to 3 um from every clock wire on the wire's own layer and
+0.3 to 2 um on the layers below and above, 1.0 um and 0.5 um from the nets
+of the paths that kept under 0.1 ns of setup slack with a fill at the
+rule's spacing, and 1.0 um from all drawn Metal1, 0.6 um from Metal5 and
+6 um from TopMetal2, so that no layer carries more fill than its density
+needs with a margin of one point. The global densities of the base revision
+with its fill are 36.8% (Metal1), 36.6% (Metal2), 36.5% (Metal3), 37.4%
+(Metal4), 43.8% (Metal5), 29.6% (TopMetal1) and 31.5% (TopMetal2), and the
+least 800 um window holds 26.2% or more on every metal.
 
-   * - Layer
-     - Fill shapes
-     - Fill area, share of the block
-   * - Activ
-     - 10,927
-     - 2.2%
-   * - Metal1
-     - 169,587
-     - 17.3%
-   * - Metal2
-     - 294,082
-     - 22.3%
-   * - Metal3
-     - 218,522
-     - 16.8%
-   * - Metal4
-     - 164,525
-     - 17.5%
-   * - Metal5
-     - 286,014
-     - 42.7%
-   * - TopMetal1, TopMetal2
-     - 24,836 and 24,694
-     - 27.4% and 27.3%
-
-The metal fill stands at the rule's least spacing to the block's own metal,
-and it is not in the hand-off SPEF or in sign-off's extraction. An
-extraction with the fill taken as grounded (run F02) added 11.6% to the
-wires' capacitance and took setup at the slow corner to -0.19 ns in the
-base revision and -0.26 ns in the raised one. Real fill floats and adds
-less, but time the block with your own fill-aware extraction. A wider
-spacing misses the kit's 35% density minimum on Metal2 and Metal3 (run F01).
-The gate-poly fill holds almost nothing, since the rows leave no free area of
-its size and the cells already give 23%.
+The timing is closed with the fill in the extraction as well as without
+it. Each round's DEF with its metal fill added as a grounded net
+(``hsu.fillnet.def``, made by ``make fill``) is timed by sign-off's own
+extraction and timing, and both revisions pass every timing item on both
+cell libraries (run S10). Grounded fill adds the most capacitance that
+floating fill can add, and no fill the least. With the fill the wires of
+the base revision gain 8.5% of capacitance and its clock nets 3.8%, and the
+mean clock insertion delay at the registers rises by 43 ps at the slow
+corner and 24 ps at the fast one. Use an extraction with the fill if your
+flow has one. The gate-poly fill holds almost nothing, since the rows leave
+no free area of its size and the cells already give 23%.
 
 Hand-off views
 --------------
 
 ``make views`` writes the base revision's views into ``build/hsu_150/views/``
 and ``make views-156`` those of the raised revision into
-``build/hsu_156/views/``, each from the routed database, DEF and filled GDS of
-the revision's last ECO round. Neither runs the layout again, and each stops
+``build/hsu_156/views/``, each from the routed database, the DEF with the
+fill as a grounded net and the filled GDS of the revision's last ECO round
+(``VIEW_FILL=0`` takes the DEF without the fill). Neither runs the layout again, and each stops
 with a message when its layout is missing. Each takes about ten minutes with
 ``THREADS=3``. Each exits with 0 only when every file of the table below
 exists and is not empty and every constraint file has been read back, and it
@@ -366,14 +361,16 @@ every input pin a range of capacitance, which costs setup at the slow
 corner and hold at the fast corner (run W02). The memories' Liberty is the
 PDK's.
 
-The SPEF is extracted from the routed DEF by OpenROAD with the kit's nominal
-rules and cut resistances, as sign-off extracts it, and ``hsu_typ.spef`` is
-the same file as sign-off's but for its date line (run V01). The rules are
-nominal only, so ``hsu_slow.spef`` is that extraction with every capacitance
-multiplied by 1.12, for the maximum RC, and ``hsu_fast.spef`` with every
-capacitance multiplied by 0.88, for the minimum RC, as sign-off scales its
-own. The resistances are the nominal ones at all three corners. The fill is
-not in the SPEF, as it is not in sign-off's extraction.
+The SPEF is extracted by OpenROAD with the kit's nominal rules and cut
+resistances, as sign-off extracts it, from the routed DEF with the metal
+fill added as a grounded net, so every coupling to the fill counts as
+capacitance to ground. ``make views VIEW_FILL=0`` extracts the DEF without
+the fill, which gives sign-off's own SPEF but for its date line (run V01).
+The rules are nominal only, so ``hsu_slow.spef`` is that extraction with
+every capacitance multiplied by 1.12, for the maximum RC, and
+``hsu_fast.spef`` with every capacitance multiplied by 0.88, for the
+minimum RC, as sign-off scales its own. The resistances are the nominal
+ones at all three corners. The fill net itself is not in the SPEF.
 
 Each timing view is written in a session that has only its corner's
 libraries and parasitics loaded, since with several corners loaded the fast
@@ -409,43 +406,47 @@ cell and memory LEF and Liberty of its corner, the block's netlist and its
 parasitics. The read fails on any message, such as a name that matches
 nothing or an unknown command, and on any port, named pin or worst slack
 more than 0.5 ps from the slack that the block's own constraints give in the
-session that wrote the file. All 12 files of each revision passed, each with
-1,070 slacks compared.
+session that wrote the file. All 12 files of each revision passed.
 
 The table compares the worst slack that the hand-off constraints give on the
-views' netlist and parasitics with sign-off's timing of the same layout on
-revision 0.1.4 (runs E3 and E2), in ns. They agree within 0.01 ps in every
-mode and at every corner.
+views' netlist and parasitics, both with the fill, with sign-off's
+fill-aware timing of the same layout on revision 0.1.4 (run S10, the views
+of commit 3cb13ae), in ns. They agree within 0.03 ps in every mode and at
+every corner but one: at the fast corner the raised revision's functional
+setup slack reads 1.8106 ns in the views and 1.8141 ns at sign-off.
 
 ======  ==========  =====  ===================  ===================
 Corner  Mode        Check  Base, views          Raised, views
                            and sign-off         and sign-off
 ======  ==========  =====  ===================  ===================
-slow    func        setup  0.1118               0.0588
-slow    scan_shift  setup  0.6500               0.6500
-typ     func        setup  1.3342               1.2203
-fast    func        setup  1.9365               1.8302
-slow    func        hold   0.1443               0.1444
-typ     func        hold   0.0610               0.0611
-fast    func        hold   0.0088               0.0089
-fast    scan_shift  hold   0.0088               0.0089
+slow    func        setup  0.0461               0.0444
+slow    scan_shift  setup  0.3854               0.3839
+typ     func        setup  1.2917               1.2302
+fast    func        setup  1.9198               1.8106 / 1.8141
+slow    func        hold   0.1475               0.1550
+typ     func        hold   0.0644               0.0866
+fast    func        hold   0.0105               0.0169
+fast    scan_shift  hold   0.0105               0.0168
 ======  ==========  =====  ===================  ===================
 
 Sign-off on both cell libraries
 -------------------------------
 
-Both revisions pass sign-off on revision 0.1.4 of the cells' Liberty and on
-the platform's revision 0.1.3, each with its fill and density checked (run
-S08, and the release runs S09, which gave the same figures). The worst slacks over both modes, in ns:
+Both revisions' timing passes on revision 0.1.4 of the cells' Liberty and on
+the platform's revision 0.1.3, without the fill in the extraction and with
+it. The worst slacks over both modes, in ns (runs S08 and S10; the base
+layout is that of release 1.1, whose whole sign-off runs S08 and S09
+passed):
 
-========  ========  ===========  ==========
-Revision  Library   Setup, slow  Hold, fast
-========  ========  ===========  ==========
-Base      0.1.4     +0.112       +0.009
-Base      0.1.3     +0.298       +0.095
-Raised    0.1.4     +0.059       +0.009
-Raised    0.1.3     +0.226       +0.095
-========  ========  ===========  ==========
+========  ========  ===========  ===========  ==========  ==========
+Revision  Library   Setup, slow  Setup, slow  Hold, fast  Hold, fast
+                    no fill      fill         no fill     fill
+========  ========  ===========  ===========  ==========  ==========
+Base      0.1.4     +0.112       +0.046       +0.009      +0.011
+Base      0.1.3     +0.298       +0.227       +0.095      +0.097
+Raised    0.1.4     +0.109       +0.044       +0.013      +0.017
+Raised    0.1.3     +0.301       +0.238       +0.095      +0.097
+========  ========  ===========  ===========  ==========  ==========
 
 What was not checked
 --------------------
@@ -454,8 +455,12 @@ What was not checked
   has read them.
 * The timing views (``hsu_*.lib``) were compared with sign-off only by their
   minimum periods, and they leave out the crossing bounds.
-* No timing of the block includes its fill, other than the grounded
-  estimate of run F02.
+* The fill was timed as grounded metal, the upper bound of floating fill,
+  and without it; a floating-fill extraction was not run. Where a capture
+  clock gains more than its launch the two ends bound a path only up to
+  that gain, which run S10 takes on each class's worst path.
+* The raised revision's round 3 has not yet had a whole sign-off run, so
+  its IR drop, DRC and LVS are not yet judged on it.
 * The IR drop figure rests on the memories' abstract view and typical power
   data.
 

@@ -208,6 +208,17 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - not reported by the incremental route
      - 0
      - 2.08
+   * - E4
+     - E2 timed with its fill on both cell libraries, raised ECO round 3: 65
+       cells added, 128 resized, 58 moved (1ecd07b)
+     - round 3, routed
+     - +0.367, on 0.1.4 +0.095 (sign-off +0.301, on 0.1.4 +0.109; with the
+       fill +0.238, on 0.1.4 +0.044)
+     - 0
+     - fast +0.097, on 0.1.4 +0.011 (sign-off +0.095, on 0.1.4 +0.013)
+     - not reported by the incremental route
+     - 0
+     - 2.08
 
 Sign-off runs
 =============
@@ -302,3 +313,28 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all, ``--release``
      - SIGNOFF PASS, 30 passed
      - S09
+   * - S10a
+     - a31583c, release 1.1 base round 1 and raised round 2, release 1.1
+       fill, as a grounded net
+     - hsu_150 and hsu_156, 0.1.4, ``-D fill=.fillnet``
+     - timing
+     - FAIL (slack: -0.190 and -0.260 ns)
+     - S10
+   * - S10b
+     - a031d57, base round 1 and raised round 2 with the fill of F03
+     - hsu_150 and hsu_156, 0.1.3 and 0.1.4, ``-D fill=.fillnet``
+     - timing
+     - base PARTIAL, all passed; raised FAIL on 0.1.4 (-0.018 ns)
+     - S10
+   * - S10c to S10e
+     - first three versions of raised round 3, with their fill
+     - hsu_156, 0.1.3 and 0.1.4, ``-D fill=.fillnet``
+     - timing
+     - PARTIAL on 0.1.3; FAIL on 0.1.4 (-0.018, -0.018, -0.008 ns)
+     - S10, E4
+   * - S10f
+     - 1ecd07b, raised round 3, with and without its fill
+     - hsu_156, 0.1.3 and 0.1.4, with and without ``-D fill=.fillnet``
+     - timing
+     - PARTIAL, all passed
+     - S10, E4
