@@ -243,6 +243,13 @@ Metal2 and Metal3 keep the rule's spacing, since 0.6 um leaves them at 35.0% and
      - 31.53
      - 
 
+With these settings the clock nets of the base revision gain 3.8% of capacitance with the fill (90.40
+to 93.88 pF) and those of the raised round 3 4.8%, and the mean clock insertion delay at the
+registers rises by 43 and 57 ps at the slow corner (``make check-own-150``, ``check-own-156``),
+against 17.4% and 156 ps with the release 1.1 fill. The kit's density deck finds no marker on either
+revision's new fill (``make DIR/hsu.density``, commit 3cb13ae), with the global densities of the
+table above for the base.
+
 The fill script's global figures for the release 1.1 fill equal those of the kit's density deck
 (``make build/hsu_150/round1/hsu.density``, which gives 0 markers on it), and the fill script with
 no keep-out and no spacing option (``FILL_RELEASE=1.1``) draws that fill again exactly (strmcmp).
