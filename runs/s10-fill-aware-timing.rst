@@ -168,3 +168,22 @@ Without the fill the same layouts give a mean clock arrival of 2.2558 ns (slow) 
 and 1.0244 ns without, 2.3209 and 1.0524 ns with it, +65 and +28 ps). The
 failing path of S10b to S10d is the crossbar path of run E4, from ``u_lbuf.g_pair[1].u_pair.launch[57]``
 to ``u_readout.u_xbar.select[26].u_select.buffer[121]``.
+
+Whole run of round 3
+--------------------
+
+``signoff run signoff/hsu_156.toml -D cells=0.1.4`` judged round 3 whole (commit 1ecd07b, the main
+build, 52 minutes, the kit's extra DRC rules included). Every check passed but ``record``, which
+compares the figures with those that run S08 recorded for round 2:
+
+::
+
+    FAIL  record       22 of 23 items passed, 0 s
+            fail eco_cells_touched: 432, recorded as 183 (within 3.66)
+    SIGNOFF FAIL hsu_156-0.1.4 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Round 3 touches 432 cells over all rounds, where round 2 touched 183, so the record has to be taken
+again by a run with ``--record`` before the release runs can compare with it. The run gave setup
++0.1093 ns and hold +0.0133 ns, IR drop 0.973% (VDD) and 0.795% (VSS), 153.61 mW, no DRC marker with
+the density rules on the new fill, and LVS passed. The machine's memory use peaked at 42.0 GB while
+it ran, the run's own process at 17.9 GB.

@@ -338,3 +338,9 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - timing
      - PARTIAL, all passed
      - S10, E4
+   * - S10g
+     - 1ecd07b, raised round 3 with its fill, main build
+     - hsu_156, 0.1.4
+     - all
+     - FAIL (record: eco_cells_touched 432 against the recorded 183); every other check passed
+     - S10
