@@ -459,8 +459,9 @@ What was not checked
   and without it; a floating-fill extraction was not run. Where a capture
   clock gains more than its launch the two ends bound a path only up to
   that gain, which run S10 takes on each class's worst path.
-* The raised revision's round 3 has not yet had a whole sign-off run, so
-  its IR drop, DRC and LVS are not yet judged on it.
+* The raised revision's round 3 has had one whole sign-off run, on 0.1.4
+  (run S10g), which passed every check but the comparison with the figures
+  recorded for round 2. Its IR drop is 0.97% (VDD) and 0.80% (VSS).
 * The IR drop figure rests on the memories' abstract view and typical power
   data.
 

@@ -248,7 +248,8 @@ to 93.88 pF) and those of the raised round 3 4.8%, and the mean clock insertion 
 registers rises by 43 and 57 ps at the slow corner (``make check-own-150``, ``check-own-156``),
 against 17.4% and 156 ps with the release 1.1 fill. The kit's density deck finds no marker on either
 revision's new fill (``make DIR/hsu.density``, commit 3cb13ae), with the global densities of the
-table above for the base.
+table above for the base. On the unfilled GDS of the base the same deck gave 122 markers, and
+``scripts/fill/density_report.py`` listed them by rule and failed.
 
 The fill script's global figures for the release 1.1 fill equal those of the kit's density deck
 (``make build/hsu_150/round1/hsu.density``, which gives 0 markers on it), and the fill script with
