@@ -187,3 +187,9 @@ again by a run with ``--record`` before the release runs can compare with it. Th
 +0.1093 ns and hold +0.0133 ns, IR drop 0.973% (VDD) and 0.795% (VSS), 153.61 mW, no DRC marker with
 the density rules on the new fill, and LVS passed. The machine's memory use peaked at 42.0 GB while
 it ran, the run's own process at 17.9 GB.
+
+``signoff run signoff/hsu_150.toml -D cells=0.1.4`` then judged the base round 1, the layout of
+release 1.1, whole with its new fill (commit 4513080, the main build, 53 minutes, the extra DRC rules
+included): SIGNOFF PASS, 31 checks passed, the record equal in all 23 figures. Setup +0.1118 ns, hold
++0.0088 ns, IR drop 0.941% (VDD) and 0.767% (VSS), 147.83 mW, no DRC marker with the density rules,
+and LVS passed.

@@ -344,3 +344,9 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all
      - FAIL (record: eco_cells_touched 432 against the recorded 183); every other check passed
      - S10
+   * - S10h
+     - 4513080, base round 1 with its new fill, main build
+     - hsu_150, 0.1.4
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S10
