@@ -193,3 +193,15 @@ release 1.1, whole with its new fill (commit 4513080, the main build, 53 minutes
 included): SIGNOFF PASS, 31 checks passed, the record equal in all 23 figures. Setup +0.1118 ns, hold
 +0.0088 ns, IR drop 0.941% (VDD) and 0.767% (VSS), 147.83 mW, no DRC marker with the density rules,
 and LVS passed.
+
+::
+
+    PASS  slack        39 of 39 items passed, 854 s
+    PASS  ir           2 of 2 items passed, 1075 s
+    PASS  lvs          10 of 10 items passed, 1244 s
+    PASS  drc          3 of 3 items passed, 3134 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hsu_150-0.1.4: 31 passed; not applicable: rebuilt, levels, faults
+
+Until the raised revision's figures are recorded again, ``signoff/pending`` lists its record item.
