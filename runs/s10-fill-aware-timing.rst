@@ -204,4 +204,4 @@ and LVS passed.
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS hsu_150-0.1.4: 31 passed; not applicable: rebuilt, levels, faults
 
-Until the raised revision's figures are recorded again, ``signoff/pending`` lists its record item.
+The raised revision's count of touched cells was recorded again in run S11, which removed the pending row.

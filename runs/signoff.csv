@@ -92,7 +92,7 @@ hsu_156-0.1.3,bench_workload_start_ns,34524
 hsu_156-0.1.3,cell_area_um2,2.08089e+06
 hsu_156-0.1.3,core_area_um2,6.6574e+06
 hsu_156-0.1.3,die_area_um2,6.71974e+06
-hsu_156-0.1.3,eco_cells_touched,183
+hsu_156-0.1.3,eco_cells_touched,432
 hsu_156-0.1.3,excepted_endpoints,15036
 hsu_156-0.1.3,exceptions,12
 hsu_156-0.1.3,hold_slack_ns,0.09547
@@ -113,7 +113,7 @@ hsu_156-0.1.4,bench_workload_start_ns,34524
 hsu_156-0.1.4,cell_area_um2,2.08089e+06
 hsu_156-0.1.4,core_area_um2,6.6574e+06
 hsu_156-0.1.4,die_area_um2,6.71974e+06
-hsu_156-0.1.4,eco_cells_touched,183
+hsu_156-0.1.4,eco_cells_touched,432
 hsu_156-0.1.4,excepted_endpoints,15036
 hsu_156-0.1.4,exceptions,12
 hsu_156-0.1.4,hold_slack_ns,0.008877

@@ -350,3 +350,15 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all
      - SIGNOFF PASS, 31 passed
      - S10
+   * - S11a
+     - 56a213f, raised round 3, main build, ``--record``
+     - hsu_156, 0.1.4
+     - frozen, goals
+     - renewed eco_cells_touched (432); not a judgement
+     - S11
+   * - S11b
+     - 56a213f, raised round 3, main build, ``--record``
+     - hsu_156, 0.1.3
+     - frozen, goals
+     - renewed eco_cells_touched (432); not a judgement
+     - S11
