@@ -434,9 +434,9 @@ Sign-off on both cell libraries
 
 Both revisions' timing passes on revision 0.1.4 of the cells' Liberty and on
 the platform's revision 0.1.3, without the fill in the extraction and with
-it. The worst slacks over both modes, in ns (runs S08 and S10; the base
-layout is that of release 1.1, whose whole sign-off runs S08 and S09
-passed):
+it. The worst slacks over both modes, in ns, from release 1.2's sign-off
+run S11c (commit f2f097a), whose whole judgements of both revisions on both
+libraries gave SIGNOFF PASS with ``--release``:
 
 ========  ========  ===========  ===========  ==========  ==========
 Revision  Library   Setup, slow  Setup, slow  Hold, fast  Hold, fast
@@ -459,9 +459,10 @@ What was not checked
   and without it; a floating-fill extraction was not run. Where a capture
   clock gains more than its launch the two ends bound a path only up to
   that gain, which run S10 takes on each class's worst path.
-* The raised revision's round 3 has had one whole sign-off run, on 0.1.4
-  (run S10g), which passed every check but the comparison with the figures
-  recorded for round 2. Its IR drop is 0.97% (VDD) and 0.80% (VSS).
+* The release runs (S11c) leave the kit's extra DRC rules out on a design
+  of over 10,000 cells. They ran with no marker on both release 1.2 layouts
+  on 0.1.4 in the main build (runs S10g and S10h), not on 0.1.3, which
+  changes no shape.
 * The IR drop figure rests on the memories' abstract view and typical power
   data.
 

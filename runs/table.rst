@@ -362,3 +362,57 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - frozen, goals
      - renewed eco_cells_touched (432); not a judgement
      - S11
+   * - S11c
+     - f2f097a, clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - hsu_150, 0.1.3, fill in the extraction
+     - timing
+     - PARTIAL, all passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - hsu_150, 0.1.4, fill in the extraction
+     - timing
+     - PARTIAL, all passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - hsu_156, 0.1.3, fill in the extraction
+     - timing
+     - PARTIAL, all passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``make signoff SIGNOFF_FLAGS=--release``
+     - hsu_156, 0.1.4, fill in the extraction
+     - timing
+     - PARTIAL, all passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``--release``
+     - hsu_150, 0.1.3
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``--release``
+     - hsu_150, 0.1.4
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``--release``
+     - hsu_156, 0.1.3
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S11
+   * - S11c
+     - f2f097a, clean clone, ``--release``
+     - hsu_156, 0.1.4
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S11
+   * - S11d
+     - f2f097a, clean clone, release 1.0 base, ``--release``
+     - hsu, 0.1.3
+     - all
+     - SIGNOFF PASS, 30 passed
+     - S11
