@@ -300,7 +300,7 @@ ci:
 	@$(MAKE) --no-print-directory eco eco-floorplan
 	@echo "ci: 8 of 9, equivalence of each revision's last round with the RTL"
 	@$(MAKE) --no-print-directory eco-equiv
-	@echo "ci: 9 of 9, the release 1.0 and 1.1 layouts rebuilt byte for byte"
+	@echo "ci: 9 of 9, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
 	@$(MAKE) --no-print-directory release-check
 	@echo "ci: all passed"
 
@@ -348,13 +348,15 @@ doc-fill-picture: fill-picture
 
 # Release 1.0 rebuilt
 # The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
-# byte for byte, and the base's round 1 and the raised clock's round 2 those of release 1.1.
-# tests/cases/release-1.0.sha256 and release-1.1.sha256 hold their hashes.
+# byte for byte, the base's round 1 and the raised clock's round 2 those of release 1.1, and the
+# base's round 1 and the raised clock's round 3 (repaired with round 2's fill) those of release 1.2.
+# tests/cases/release-1.0.sha256, release-1.1.sha256 and release-1.2.sha256 hold their hashes.
 RELEASE_1_0_HASHES := tests/cases/release-1.0.sha256
 RELEASE_1_1_HASHES := tests/cases/release-1.1.sha256
+RELEASE_1_2_HASHES := tests/cases/release-1.2.sha256
 
-.PHONY: release-check release-1.0-check release-1.1-check
-release-check: release-1.0-check release-1.1-check
+.PHONY: release-check release-1.0-check release-1.1-check release-1.2-check
+release-check: release-1.0-check release-1.1-check release-1.2-check
 
 release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
 	@echo "release-1.0-check: $(FINAL_DEF) and $(ECO_156)/round1/hsu.def against $(RELEASE_1_0_HASHES)"
@@ -363,3 +365,7 @@ release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
 release-1.1-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round2/hsu.gds
 	@echo "release-1.1-check: $(ECO_150)/round1/hsu.def and $(ECO_156)/round2/hsu.def against $(RELEASE_1_1_HASHES)"
 	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_1_HASHES) | sha256sum --check --strict
+
+release-1.2-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round3/hsu.gds
+	@echo "release-1.2-check: $(ECO_150)/round1/hsu.def and $(ECO_156)/round3/hsu.def against $(RELEASE_1_2_HASHES)"
+	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_2_HASHES) | sha256sum --check --strict

@@ -188,3 +188,8 @@ run F03, and each is signed off on both cell Liberty revisions, without the fill
 (the whole runs) and with it as grounded metal (the fill-aware timing judgements). What stays open is
 listed in the README: the fill's insertion delay (+43 and +57 ps at the slow corner), the bound of
 floating fill taken on each class's worst path only (run S10), and the items of release 1.1.
+
+``tests/cases/release-1.2.sha256`` holds the SHA-256 of both release 1.2 DEFs (base round 1, raised
+round 3), and ``make release-1.2-check``, part of ``make release-check`` and so of CI, compares a
+rebuild with them. It passed on the main build and failed on a copy of the file with one digit of
+the round 3 hash changed (``build/hsu_156/round3/hsu.def: FAILED``).
