@@ -193,3 +193,14 @@ floating fill taken on each class's worst path only (run S10), and the items of 
 round 3), and ``make release-1.2-check``, part of ``make release-check`` and so of CI, compares a
 rebuild with them. It passed on the main build and failed on a copy of the file with one digit of
 the round 3 hash changed (``build/hsu_156/round3/hsu.def: FAILED``).
+
+Raised revision's figures recorded again (S11e)
+-----------------------------------------------
+
+After the release runs, on commit a155eb6 in the main build, ``signoff run signoff/hsu_156.toml -D
+cells=CELLS -j 12 --only placement,routing,power,slack --record`` (0.1.4, then 0.1.3, 20 and 11 min)
+renewed the raised revision's remaining recorded figures with round 3's: placement, routing, power
+and slack passed in each, and ``runs/signoff.csv`` now holds cell area 2.08213e+06 um2, wire length
+1.03091e+07 um, power 153.605 / 151.983 mW, setup +0.109286 / +0.301255 ns and hold +0.013294 /
++0.09542 ns (0.1.4 / 0.1.3), the figures that S11c measured. The release runs themselves compared
+with round 2's figures and round 3's lay within the record's 2% of them.

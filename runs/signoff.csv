@@ -89,20 +89,20 @@ hsu_156-0.1.3,bench_line_cycles,526
 hsu_156-0.1.3,bench_readout_cycles,264
 hsu_156-0.1.3,bench_workload_end_ns,76702
 hsu_156-0.1.3,bench_workload_start_ns,34524
-hsu_156-0.1.3,cell_area_um2,2.08089e+06
+hsu_156-0.1.3,cell_area_um2,2.08213e+06
 hsu_156-0.1.3,core_area_um2,6.6574e+06
 hsu_156-0.1.3,die_area_um2,6.71974e+06
 hsu_156-0.1.3,eco_cells_touched,432
 hsu_156-0.1.3,excepted_endpoints,15036
 hsu_156-0.1.3,exceptions,12
-hsu_156-0.1.3,hold_slack_ns,0.09547
+hsu_156-0.1.3,hold_slack_ns,0.09542
 hsu_156-0.1.3,max_delays_ns,6.4
 hsu_156-0.1.3,period_ns,6.4103
-hsu_156-0.1.3,power_mw,151.944
-hsu_156-0.1.3,setup_slack_ns,0.225675
+hsu_156-0.1.3,power_mw,151.983
+hsu_156-0.1.3,setup_slack_ns,0.301255
 hsu_156-0.1.3,synth_cells,85567
 hsu_156-0.1.3,timed_endpoints,91761
-hsu_156-0.1.3,wire_length_um,1.03078e+07
+hsu_156-0.1.3,wire_length_um,1.03091e+07
 hsu_156-0.1.4,bench_fire_latency_cycles,6
 hsu_156-0.1.4,bench_idle_end_ns,26984
 hsu_156-0.1.4,bench_idle_start_ns,178
@@ -110,17 +110,17 @@ hsu_156-0.1.4,bench_line_cycles,526
 hsu_156-0.1.4,bench_readout_cycles,264
 hsu_156-0.1.4,bench_workload_end_ns,76702
 hsu_156-0.1.4,bench_workload_start_ns,34524
-hsu_156-0.1.4,cell_area_um2,2.08089e+06
+hsu_156-0.1.4,cell_area_um2,2.08213e+06
 hsu_156-0.1.4,core_area_um2,6.6574e+06
 hsu_156-0.1.4,die_area_um2,6.71974e+06
 hsu_156-0.1.4,eco_cells_touched,432
 hsu_156-0.1.4,excepted_endpoints,15036
 hsu_156-0.1.4,exceptions,12
-hsu_156-0.1.4,hold_slack_ns,0.008877
+hsu_156-0.1.4,hold_slack_ns,0.013294
 hsu_156-0.1.4,max_delays_ns,6.4
 hsu_156-0.1.4,period_ns,6.4103
-hsu_156-0.1.4,power_mw,153.566
-hsu_156-0.1.4,setup_slack_ns,0.05885
+hsu_156-0.1.4,power_mw,153.605
+hsu_156-0.1.4,setup_slack_ns,0.109286
 hsu_156-0.1.4,synth_cells,85567
 hsu_156-0.1.4,timed_endpoints,91761
-hsu_156-0.1.4,wire_length_um,1.03078e+07
+hsu_156-0.1.4,wire_length_um,1.03091e+07

@@ -416,3 +416,15 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all
      - SIGNOFF PASS, 30 passed
      - S11
+   * - S11e
+     - a155eb6, raised round 3, main build, ``--record``
+     - hsu_156, 0.1.4
+     - placement, routing, power, slack
+     - PARTIAL, all passed; renewed 8 recorded figures
+     - S11
+   * - S11e
+     - a155eb6, raised round 3, main build, ``--record``
+     - hsu_156, 0.1.3
+     - placement, routing, power, slack
+     - PARTIAL, all passed; renewed 8 recorded figures
+     - S11
