@@ -42,8 +42,8 @@ machine's used memory (``free``, every 30 s) ran beside it.
   36.8 GB.
 
 Fill-aware timing judgements (``-D fill=.fillnet --only timing``), each SIGNOFF PARTIAL with all
-8 timing checks passed (setup, hold, recovery and removal, clocks, electrical, corners, constraints
-and exceptions in both modes at every corner), worst slacks in ns:
+8 checks of the timing group passed (parasitics, electrical, corners, slack, exceptions, clocks,
+constrained, sdc; both modes, every corner), worst slacks in ns:
 
 .. list-table::
    :header-rows: 1
