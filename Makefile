@@ -346,26 +346,31 @@ fill-picture: $(FILL_PICTURE_ROUND)/hsu.filled.gds
 doc-fill-picture: fill-picture
 	convert $(FILL_PICTURE) -resize 600x -strip -colors 64 doc/fill.png
 
-# Release 1.0 rebuilt
+# Releases rebuilt
 # The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
 # byte for byte, the base's round 1 and the raised clock's round 2 those of release 1.1, and the
 # base's round 1 and the raised clock's round 3 (repaired with round 2's fill) those of release 1.2.
-# tests/cases/release-1.0.sha256, release-1.1.sha256 and release-1.2.sha256 hold their hashes.
+# tests/cases/release-VERSION.sha256 holds each release's hashes, with BUILD/, ECO_150/ and ECO_156/
+# standing for the build folders.
 RELEASE_1_0_HASHES := tests/cases/release-1.0.sha256
 RELEASE_1_1_HASHES := tests/cases/release-1.1.sha256
 RELEASE_1_2_HASHES := tests/cases/release-1.2.sha256
+
+# $(1) release, $(2) its hash file
+define release_check
+	@echo "release-$(1)-check: the DEF files of release $(1) against $(2)"
+	@sed -e 's|  BUILD/|  $(BUILD)/|' -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(2) \
+		| sha256sum --check --strict
+endef
 
 .PHONY: release-check release-1.0-check release-1.1-check release-1.2-check
 release-check: release-1.0-check release-1.1-check release-1.2-check
 
 release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
-	@echo "release-1.0-check: $(FINAL_DEF) and $(ECO_156)/round1/hsu.def against $(RELEASE_1_0_HASHES)"
-	@sed -e 's|  BUILD/|  $(BUILD)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_0_HASHES) | sha256sum --check --strict
+	$(call release_check,1.0,$(RELEASE_1_0_HASHES))
 
 release-1.1-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round2/hsu.gds
-	@echo "release-1.1-check: $(ECO_150)/round1/hsu.def and $(ECO_156)/round2/hsu.def against $(RELEASE_1_1_HASHES)"
-	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_1_HASHES) | sha256sum --check --strict
+	$(call release_check,1.1,$(RELEASE_1_1_HASHES))
 
 release-1.2-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round3/hsu.gds
-	@echo "release-1.2-check: $(ECO_150)/round1/hsu.def and $(ECO_156)/round3/hsu.def against $(RELEASE_1_2_HASHES)"
-	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_2_HASHES) | sha256sum --check --strict
+	$(call release_check,1.2,$(RELEASE_1_2_HASHES))
