@@ -190,7 +190,10 @@ are both high.
 The line buffer holds two lines. ras_tready is high whenever a half of the
 buffer is free, and low while both halves hold lines that have not been read
 out yet. A half is free again when every head port has accepted the last beat
-of the line that it held. ras_tready is low while core_rst_n is asserted.
+of the line that it held, and ras_tready follows three cycles later. When the
+last head port accepts that beat at a rising edge of core_clk with both
+halves full, ras_tready is low at the next three rising edges and high at the
+fourth. ras_tready is low while core_rst_n is asserted.
 When core_rst_n rises between two rising edges of core_clk, ras_tready is low
 at the first three rising edges of core_clk that follow and high at the
 fourth.
@@ -367,6 +370,17 @@ HALF_FULL[i], half i holds a complete line that is not yet read out;
 PRINTING, a released line is being read out; FIRE_HELD, a fire is held.
 Tile contents are not changed by any reset.
 
+``FIRE_DROP_COUNT`` takes at most one dropped fire of each bar in a cycle.
+When a held fire is cancelled in a cycle in which a fire of the same bar is
+also dropped, the second drop waits and is counted in a later cycle. Up to
+three drops wait for each bar, and a drop beyond them is not counted. The
+count therefore falls short by one for each such cancellation beyond the
+third that comes before the waiting drops are counted, for example with
+hd_fire held high across four or more cancellations. A write to
+``FIRE_DROP_COUNT`` sets each bar's count to 1 if the bar counts a drop in
+the write's cycle and to 0 otherwise. Drops still waiting are counted after
+the write, although they came before it.
+
 Configuration and lines
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -421,6 +435,15 @@ reset ends, a reg_req that is still high is taken as a new request: it is
 performed and acknowledged. A request may be raised in the first reg_clk
 cycle after a reset ends; it is performed once both synchronizers have
 released.
+
+A core reset never changes the tile memories. The registers at their pins
+and the enable of the clock gate that clocks them change only at rising
+edges of core_clk, in every reset case. They take the core reset
+synchronously, at the third or fourth rising edge after core_rst_n falls,
+and are released with the rest of the core. A tile write whose row has
+already been handed to its memory when core_rst_n falls is written whole at
+the next edge. Any other tile write in progress is dropped and its reg_ack
+never rises. A row fetch cut off by the reset changes no row.
 
 Scan and test
 -------------

@@ -504,6 +504,20 @@ Both                    As ``core_rst_n``
 A write dropped by either reset has taken effect whole or not at all. A
 ``reg_req`` still high when the reset ends is taken as a new request.
 
+The tile memories keep their contents through every reset, so nothing at
+their pins may move between clock edges. The registers that drive their
+enable and write pins (``u_mask.enable[t]``, ``u_mask.write_flag[t]``) and
+the enable of the mask unit's clock gate (``u_mask.unit_enable``) therefore
+have no asynchronous clear. They are cleared synchronously by
+``core_edge_clear``, which ``hsu_reset`` derives from the synchronized core
+reset through two more core_clk registers. It rises two edges after the
+synchronized reset falls and falls with it, so its assertion and its release
+are both timed paths. While it is high the mask unit's clock runs, so that
+the memory controls fall at a unit clock edge. In test_mode the reset pin
+drives ``core_edge_clear`` directly. Address and write data registers have
+no reset. The line-buffer memories keep the asynchronous clear, since a core
+reset discards their lines.
+
 Each reset must be held for at least 4 cycles of core_clk and 4 cycles of
 reg_clk, which is 80 ns at the functional clocks. A pulse of 4 periods
 covers 4 rising edges of a clock. The first and the last of them may fall in

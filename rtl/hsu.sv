@@ -31,6 +31,7 @@ module hsu #(
 
   // Resets
   logic         core_reset_n;
+  logic         core_edge_clear;
   logic         reg_reset_n;
   logic         reg_port_clear;
 
@@ -84,14 +85,15 @@ module hsu #(
   logic         fire_held;
 
   hsu_reset u_reset (
-    .core_clk       (core_clk),
-    .reg_clk        (reg_clk),
-    .core_rst_n     (core_rst_n),
-    .reg_rst_n      (reg_rst_n),
-    .test_mode      (test_mode),
-    .core_reset_n   (core_reset_n),
-    .reg_reset_n    (reg_reset_n),
-    .reg_port_clear (reg_port_clear)
+    .core_clk        (core_clk),
+    .reg_clk         (reg_clk),
+    .core_rst_n      (core_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .test_mode       (test_mode),
+    .core_reset_n    (core_reset_n),
+    .core_edge_clear (core_edge_clear),
+    .reg_reset_n     (reg_reset_n),
+    .reg_port_clear  (reg_port_clear)
   );
 
   regs u_regs (
@@ -171,6 +173,7 @@ module hsu #(
   mask u_mask (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .edge_clear       (core_edge_clear),
     .scan_en          (scan_en),
     .snap_valid       (snap_valid),
     .snap_tile        (snap_tile),

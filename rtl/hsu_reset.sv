@@ -7,6 +7,7 @@ module hsu_reset (
   input  logic reg_rst_n,
   input  logic test_mode,
   output logic core_reset_n,
+  output logic core_edge_clear,
   output logic reg_reset_n,
   output logic reg_port_clear
 );
@@ -22,6 +23,19 @@ module hsu_reset (
     .test_mode (test_mode),
     .rst_out_n (core_reset_n)
   );
+
+  // Core reset taken at a core clock edge
+  // Registers at the pins of the tile memories, whose contents outlive every reset, are cleared
+  // synchronously by this level, so that a core reset never moves those pins between clock edges. It
+  // rises two edges after core_reset_n falls and falls with core_reset_n. In test_mode the reset pin
+  // clears them at the next edge.
+  logic [1:0] core_seen_n;
+
+  always_ff @(posedge core_clk) begin
+    core_seen_n <= {core_seen_n[0], core_reset_n};
+  end
+
+  assign core_edge_clear = ~core_reset_n & (test_mode | ~core_seen_n[1]);
 
   // Register port reset in the register port domain
   hsu_reset_sync u_reg_sync (

@@ -3,6 +3,7 @@
 module mask (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         edge_clear,
   input  logic         scan_en,
   input  logic         snap_valid,
   input  logic [61:0]  snap_tile,
@@ -59,12 +60,11 @@ module mask (
   assign busy = fetching | read_valid | memory_valid | capture_valid | mask_valid | rows_fetch_done
               | write_issued | tile_write_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unit_enable <= 1'b0;
-    end else begin
-      unit_enable <= snap_valid | tile_write_req | busy;
-    end
+  // Keep the unit clocked through a synchronous clear
+  // The gate's enable and the registers at the memory pins take the core reset only at a clock edge.
+  // The unit clock runs while the clear is held, so that the memory controls fall at a unit edge.
+  always_ff @(posedge clk) begin
+    unit_enable <= edge_clear | snap_valid | tile_write_req | busy;
   end
 
   hsu_clock_gate u_unit_gate (
@@ -117,8 +117,8 @@ module mask (
   for (genvar t = 0; t < 4; t++) begin : g_tile
     assign enable_next[t] = (issue & (issue_tile == t)) | (write_take & (tile_write_tile == t));
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge unit_clk) begin
+      if (edge_clear) begin
         enable[t]     <= 1'b0;
         write_flag[t] <= 1'b0;
       end else begin
