@@ -160,6 +160,40 @@ check-clocks-fill: $(CHECK_FILL_DEF)
 	test $$status -eq 0 || echo "check-clocks-fill: FAIL, logs in $(CLOCKS_FILL)"; \
 	exit $$status
 
+# Tile memory pins that no asynchronous clear can move
+# NETLIST names another netlist than the synthesized one, such as a round's routed hsu.v. The report
+# takes the netlist's file name, so two netlists of the same name share it. The test mux and the clock
+# gates' test enables are held in functional mode.
+MEMORY_RESETS = $(OWN_CHECKS)/memory_resets
+MEMORY_RESET_NETLIST = $(or $(NETLIST),$(SYNTH_NETLIST))
+MEMORY_LIBERTY := $(KIT_REFERENCE)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+MEMORY_RESET_ARGS := --liberty $(CELL_LIBERTY) --liberty $(MEMORY_LIBERTY) --memory 'u_mask.g_tile[*].u_memory*' \
+	--constant test_mode=0 --constant scan_en=0
+
+.PHONY: check-memory-resets check-memory-resets-cases
+check-memory-resets: $(MEMORY_RESET_NETLIST)
+	@mkdir -p $(MEMORY_RESETS)
+	python3 scripts/check_memory_resets.py $(MEMORY_RESET_NETLIST) $(MEMORY_RESET_ARGS) \
+		--report $(MEMORY_RESETS)/$(notdir $(basename $(MEMORY_RESET_NETLIST))).txt
+
+# The check on its own cases, which must fail on the hazard and pass on the safe netlist
+check-memory-resets-cases:
+	@mkdir -p $(MEMORY_RESETS)/cases
+	@status=0; \
+	for expected in hazard:1 safe:0; do \
+		case=$${expected%:*}; \
+		echo "check-memory-resets-cases: tests/cases/memory_reset_$$case.v"; \
+		python3 scripts/check_memory_resets.py tests/cases/memory_reset_$$case.v $(MEMORY_RESET_ARGS) \
+			--report $(MEMORY_RESETS)/cases/$$case.txt > $(MEMORY_RESETS)/cases/$$case.log 2>&1; \
+		result=$$?; \
+		grep -E '(reaches|chain:|check-memory-resets: (PASS|FAIL|ERROR))' $(MEMORY_RESETS)/cases/$$case.log; \
+		if [ $$result -ne $${expected#*:} ]; then \
+			echo "check-memory-resets-cases: the $$case case ended with $$result, not $${expected#*:}"; status=1; \
+		fi; \
+	done; \
+	test $$status -eq 0 && echo "check-memory-resets-cases: the hazard case fails and the safe case passes"; \
+	exit $$status
+
 # Hold buffers by endpoint class
 HOLD_CLASSES := $(BUILD)/hold_classes
 

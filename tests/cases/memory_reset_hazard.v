@@ -1,0 +1,70 @@
+// Tile memory pins cleared by the asynchronous core reset
+
+module memory_reset_hazard (core_clk, core_rst_n, scan_en, test_mode, request, write_request, row, read_data);
+  input core_clk;
+  input core_rst_n;
+  input scan_en;
+  input test_mode;
+  input request;
+  input write_request;
+  input [1:0] row;
+  output [63:0] read_data;
+  wire high;
+  wire low;
+  wire stage1;
+  wire stage2;
+  wire core_reset_n;
+  wire reset_buffered;
+  wire unit_enable;
+  wire unit_clk;
+  wire unit_clk_buffered;
+  wire enable;
+  wire write_flag;
+  wire [1:0] address;
+  wire [1:0] din;
+
+  // Constants
+  sg13g2_tiehi tie_high (.L_HI(high));
+  sg13g2_tielo tie_low (.L_LO(low));
+
+  // Reset synchronizer and its test mux
+  sg13g2_dfrbpq_1 \u_reset.stage1  (.CLK(core_clk), .D(high), .RESET_B(core_rst_n), .Q(stage1));
+  sg13g2_dfrbpq_1 \u_reset.stage2  (.CLK(core_clk), .D(stage1), .RESET_B(core_rst_n), .Q(stage2));
+  sg13g2_mux2_1 \u_reset.test_mux  (.A0(stage2), .A1(core_rst_n), .S(test_mode), .X(core_reset_n));
+  sg13g2_buf_2 reset_tree (.A(core_reset_n), .X(reset_buffered));
+
+  // Clock gate enabled by a flop on the reset tree
+  sg13g2_dfrbpq_1 \u_mask.unit_enable$_DFF_PN0_  (.CLK(core_clk), .D(request), .RESET_B(reset_buffered), .Q(unit_enable));
+  sg13g2_slgcp_1 \u_mask.u_unit_gate.u_gate  (.CLK(core_clk), .GATE(unit_enable), .SCE(scan_en), .GCLK(unit_clk));
+  sg13g2_buf_4 clock_tree (.A(unit_clk), .X(unit_clk_buffered));
+
+  // Memory controls on the reset tree, through the test mux
+  sg13g2_dfrbpq_1 \u_mask.enable[0]$_DFF_PN0_  (.CLK(unit_clk_buffered), .D(request), .RESET_B(reset_buffered), .Q(enable));
+  sg13g2_dfrbpq_1 \u_mask.write_flag[0]$_DFF_PN0_  (.CLK(unit_clk_buffered), .D(write_request), .RESET_B(reset_buffered), .Q(write_flag));
+
+  // Address and data with their clear tied off
+  sg13g2_dfrbpq_1 \u_mask.address[0][0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(row[0]), .RESET_B(high), .Q(address[0]));
+  sg13g2_dfrbpq_1 \u_mask.address[0][1]$_DFF_P_  (.CLK(unit_clk_buffered), .D(row[1]), .RESET_B(high), .Q(address[1]));
+  sg13g2_dfrbpq_1 \u_mask.din[0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(request), .RESET_B(high), .Q(din[0]));
+  sg13g2_inv_1 din_invert (.A(din[0]), .Y(din[1]));
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist \u_mask.g_tile[0].u_memory.u_memory  (
+    .A_DLY(high),
+    .A_ADDR({6'h00, address}),
+    .A_WEN(write_flag),
+    .A_REN(enable),
+    .A_MEN(enable),
+    .A_BM(64'hffffffffffffffff),
+    .A_CLK(unit_clk_buffered),
+    .A_DIN({62'h0, din[1:0]}),
+    .A_BIST_EN(low),
+    .A_BIST_ADDR(8'h00),
+    .A_BIST_WEN(low),
+    .A_BIST_REN(low),
+    .A_BIST_MEN(low),
+    .A_BIST_BM(64'h0),
+    .A_BIST_CLK(low),
+    .A_BIST_DIN(64'h0),
+    .A_DOUT(read_data)
+  );
+endmodule
