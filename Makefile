@@ -46,19 +46,21 @@ STAMPS := $(BUILD)/stamps
 help:
 	@echo "Targets, with results in $(BUILD):"
 	@echo "  synth       netlist and cell, flop and area counts"
-	@echo "  floorplan, place, cts, route, final   the layout stages"
+	@echo "  floorplan, place, cts, route, final   the layout stages of the current RTL from scratch"
 	@echo "  views       GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode"
 	@echo "  equiv       the routed netlist proved equal to the RTL (equiv-synth: the synthesized one)"
 	@echo "  early       sign-off's constraint checks on the placed design"
 	@echo "  check-floorplan, check-flow   the placed and the routed layout against the plan"
-	@echo "  picture     a picture of the raised clock's last round (doc-picture: its copy in doc/)"
+	@echo "  picture     a picture of the raised clock's patched layout (doc-picture: its copy in doc/)"
 	@echo "  bench       sign-off's design, testbench, coverage and mutant checks"
 	@echo "  check-own   the project's own checks: scan, four-state, idle power, TopMetal2, clocks"
-	@echo "  eco         the timing-ECO rounds of both revisions (eco-equiv, eco-floorplan: their checks)"
-	@echo "  fill        the density fill of both revisions' final GDS, and each layout with its fill as a net"
+	@echo "  frozen      release 1.2's layouts, rebuilt from its commit in build/release-1.2"
+	@echo "  eco         the release 1.3 patch of both revisions (eco-equiv, eco-floorplan: their checks)"
+	@echo "  check-memory-resets   no asynchronous clear can move a tile memory's pins (NETLIST=...)"
+	@echo "  fill        the density fill of both patched GDS, and each layout with its fill as a net"
 	@echo "  signoff     both revisions on both cell libraries, with and without the fill in the timing, and"
 	@echo "              their own checks (SIGNOFF_FLAGS=--record or --release)"
-	@echo "  release-check   the DEF files of releases 1.0 and 1.1 rebuilt byte for byte"
+	@echo "  release-check   the DEF files of releases 1.0 to 1.2 rebuilt byte for byte"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
 
@@ -216,7 +218,7 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
-# Release sign-off: each revision's last ECO round, with its fill, judged on both cell libraries,
+# Release sign-off: each revision's patched layout, with its fill, judged on both cell libraries,
 # with and without the fill in its timing, and the own checks of both layouts. The whole runs go one
 # at a time: one peaks at 38.8 GB of the machine's 47 (run S08), and two side by side ran it out of
 # memory. Each writes to build/signoff/CONFIG-CELLS, and SIGNOFF_FLAGS passes --record or --release
@@ -231,7 +233,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory eco eco-floorplan eco-equiv fill || status=1; \
+	$(MAKE) --no-print-directory eco eco-floorplan eco-equiv check-memory-resets-release-1.2 check-memory-resets-patch fill || status=1; \
 	mkdir -p build/signoff; \
 	echo "signoff: fill-aware timing of both revisions on both cell libraries, side by side"; \
 	runs=""; \
@@ -282,42 +284,43 @@ check-flow: $(ROUTE_DB)
 		--drc-report $(FLOW_REPORTS)/5_route_drc.rpt --pending signoff/pending
 
 # Continuous integration
+# CI builds the release path: the RTL's checks, release 1.2's layouts from their commit, the patch of
+# both revisions and its proofs. The layout flow of the current RTL from scratch, the fill and every
+# sign-off judgement of a layout are left to make signoff.
 .PHONY: ci
 ci:
-	@echo "ci: 1 of 9, design and bench checks"
+	@echo "ci: 1 of 8, design and bench checks"
 	@$(MAKE) --no-print-directory bench
-	@echo "ci: 2 of 9, layout flow through detailed routing"
-	@$(MAKE) --no-print-directory route
-	@echo "ci: 3 of 9, routed layout check"
-	@$(MAKE) --no-print-directory check-flow
-	@echo "ci: 4 of 9, sign-off constraint checks on the placed design"
-	@$(MAKE) --no-print-directory early
-	@echo "ci: 5 of 9, floorplan check"
-	@$(MAKE) --no-print-directory check-floorplan
-	@echo "ci: 6 of 9, equivalence of the routed netlist with the RTL"
-	@$(MAKE) --no-print-directory equiv
-	@echo "ci: 7 of 9, ECO rounds of both revisions on the routed base, through detailed routing"
-	@$(MAKE) --no-print-directory eco eco-floorplan
-	@echo "ci: 8 of 9, equivalence of each revision's last round with the RTL"
-	@$(MAKE) --no-print-directory eco-equiv
-	@echo "ci: 9 of 9, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
+	@echo "ci: 2 of 8, synthesis of the RTL and its proof"
+	@$(MAKE) --no-print-directory equiv-synth
+	@echo "ci: 3 of 8, the tile memory reset check on its cases and on the synthesized netlist"
+	@$(MAKE) --no-print-directory check-memory-resets-cases check-memory-resets
+	@echo "ci: 4 of 8, release 1.2's layouts from its commit"
+	@$(MAKE) --no-print-directory frozen
+	@echo "ci: 5 of 8, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
 	@$(MAKE) --no-print-directory release-check
+	@echo "ci: 6 of 8, the tile memory reset check failing on release 1.2's netlists"
+	@$(MAKE) --no-print-directory check-memory-resets-release-1.2
+	@echo "ci: 7 of 8, the patch of both revisions and their floorplan checks"
+	@$(MAKE) --no-print-directory eco eco-floorplan
+	@echo "ci: 8 of 8, each patched netlist proved against the RTL and checked for tile memory resets"
+	@$(MAKE) --no-print-directory eco-equiv check-memory-resets-patch
 	@echo "ci: all passed"
 
 # Own checks of the layout
 include scripts/checks.mk
 
-# Timing ECOs of both revisions
+# Release 1.2's layouts and the patch of both revisions
 include eco/eco.mk
 
 # Density fill of the final layouts
 include scripts/fill.mk
 
 # Picture of the routed layout
-# It shows the raised clock's last ECO round, the layout of the latest release; PICTURE_DEF names
-# another DEF, such as $(FINAL_DEF) for the release 1.0 base.
+# It shows the raised clock's patched layout, the layout of the latest release; PICTURE_DEF names
+# another DEF, such as $(FROZEN_BASE_DEF) for the release 1.0 base.
 LAYOUT_PICTURE := $(BUILD)/layout.png
-PICTURE_ROUND := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))
+PICTURE_ROUND := $(ECO_156_LAST)
 PICTURE_DEF ?= $(PICTURE_ROUND)/hsu.def
 
 .PHONY: picture
@@ -334,7 +337,7 @@ doc-picture: picture
 
 # Picture of the fill beside a memory, from the raised revision's filled GDS
 # doc/fill.png is a copy in 64 colours; the script fails on a window without fill.
-FILL_PICTURE_ROUND := $(ECO_156)/round$(lastword $(ECO_156_ROUNDS))
+FILL_PICTURE_ROUND := $(ECO_156_LAST)
 FILL_PICTURE := $(FILL_PICTURE_ROUND)/fill.png
 
 .PHONY: fill-picture doc-fill-picture
@@ -347,30 +350,10 @@ doc-fill-picture: fill-picture
 	convert $(FILL_PICTURE) -resize 600x -strip -colors 64 doc/fill.png
 
 # Releases rebuilt
-# The base flow and round 1 of the raised clock are those of release 1.0, and must give its DEF files
-# byte for byte, the base's round 1 and the raised clock's round 2 those of release 1.1, and the
-# base's round 1 and the raised clock's round 3 (repaired with round 2's fill) those of release 1.2.
-# tests/cases/release-VERSION.sha256 holds each release's hashes, with BUILD/, ECO_150/ and ECO_156/
-# standing for the build folders.
-RELEASE_1_0_HASHES := tests/cases/release-1.0.sha256
-RELEASE_1_1_HASHES := tests/cases/release-1.1.sha256
-RELEASE_1_2_HASHES := tests/cases/release-1.2.sha256
-
-# $(1) release, $(2) its hash file
-define release_check
-	@echo "release-$(1)-check: the DEF files of release $(1) against $(2)"
-	@sed -e 's|  BUILD/|  $(BUILD)/|' -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(2) \
-		| sha256sum --check --strict
-endef
-
+# Release 1.2's own Makefile, in the folder of its commit, rebuilds the DEF files of releases 1.0, 1.1
+# and 1.2 and checks them byte for byte against the hashes that each release recorded.
 .PHONY: release-check release-1.0-check release-1.1-check release-1.2-check
 release-check: release-1.0-check release-1.1-check release-1.2-check
 
-release-1.0-check: $(FINAL_DEF) $(ECO_156)/round1/hsu.gds
-	$(call release_check,1.0,$(RELEASE_1_0_HASHES))
-
-release-1.1-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round2/hsu.gds
-	$(call release_check,1.1,$(RELEASE_1_1_HASHES))
-
-release-1.2-check: $(ECO_150)/round1/hsu.gds $(ECO_156)/round3/hsu.gds
-	$(call release_check,1.2,$(RELEASE_1_2_HASHES))
+release-1.0-check release-1.1-check release-1.2-check: $(FROZEN)/commit
+	@$(FROZEN_MAKE) $@

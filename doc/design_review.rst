@@ -187,3 +187,60 @@ the RTL and its first synthesis showed the need.
        ANDed with its region's registered enable, so every gated clock is
        one gate from the root.
      - all testbench runs, gate-level simulation of sign-off
+
+Review of the released RTL
+--------------------------
+
+A reading of release 1.2's RTL, model and testbench against the Lourmarin-HSU
+interface specification (Register map, Resets, Raster input and the fire
+outcomes) gave the three rows below. H1 changed the RTL and both released
+layouts by a functional ECO (release 1.3). H2 and H3 changed the
+specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A core reset that falls within the setup or hold window of a unit
+       clock edge during a tile write cleared ``u_mask.enable[t]``,
+       ``write_flag[t]`` and ``unit_enable`` at once through the reset
+       synchronizer. The tile memory's controls could then move inside its
+       window, or the unit clock gate cut a short pulse, and leave the row
+       part old and part new. Zero-delay simulation cannot show it.
+     - serious
+     - Those registers have no asynchronous clear. They are cleared
+       synchronously by ``core_edge_clear``, which two more core_clk
+       registers derive from the synchronized reset, and the unit clock runs
+       while it is high. The specification states how a tile write in
+       progress ends.
+     - check-memory-resets (fails on release 1.2's netlists, passes on the
+       synthesis and both patched layouts), reset_tiles, sign-off timing of
+       the patched layouts
+   * - H2
+     - With both halves full and hd_ready high, the last head port accepts
+       its 256th beat at edge Y and a raster beat offered from Y+1 is first
+       accepted at Y+4. The specification said ras_tready is high whenever a
+       half is free, and the scoreboard allowed 4 cycles that no document
+       stated.
+     - minor
+     - The specification states the lag: ras_tready is low at the three
+       rising edges after that beat and high at the fourth.
+     - the scoreboard's ras_tready check in every run, with an allowance of
+       exactly that lag, and a mutant that adds a cycle
+   * - H3
+     - With hd_fire held high across four or more cancellations, each a
+       cycle with two drops of one bar, the backlog of 3 saturates and
+       ``FIRE_DROP_COUNT`` counts low. A clear-on-write with drops waiting
+       counts them after the clear.
+     - minor
+     - The specification states the bound of three waiting drops and the
+       clear-on-write outcome. The count is unchanged, since an exact count
+       would change the layout.
+     - fires (both cases against the model)
+

@@ -313,8 +313,9 @@ proc eco_finish {setup_guard} {
   puts "eco: [llength $locked] cells held during legalization"
 
   # Drop the wires of every net on a new, resized or moved cell
+  # A functional patch drops the wires of a removed cell's nets itself, and sets eco_allow_removed.
   set touched [eco_compare $eco_start_cells [eco_cells]]
-  if {[llength [dict get $touched removed]]} {
+  if {[llength [dict get $touched removed]] && ![info exists ::eco_allow_removed]} {
     error "eco: the repairs removed [llength [dict get $touched removed]] cells, whose nets this round cannot find"
   }
   set dropped 0

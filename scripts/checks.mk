@@ -194,6 +194,32 @@ check-memory-resets-cases:
 	test $$status -eq 0 && echo "check-memory-resets-cases: the hazard case fails and the safe case passes"; \
 	exit $$status
 
+# The check on release 1.2's netlists, which must fail, and on the patched ones, which must pass
+RELEASE_1_2_NETLISTS = $(FROZEN_BUILD)/hsu/synth/hsu.synth.v $(FROZEN_150)/hsu.v $(FROZEN_156)/hsu.v
+
+.PHONY: check-memory-resets-release-1.2 check-memory-resets-patch
+check-memory-resets-release-1.2: frozen
+	@mkdir -p $(MEMORY_RESETS)/release-1.2
+	@status=0; \
+	for netlist in $(RELEASE_1_2_NETLISTS); do \
+		report=$(MEMORY_RESETS)/release-1.2/$$(echo $$netlist | tr / _).txt; \
+		python3 scripts/check_memory_resets.py $$netlist $(MEMORY_RESET_ARGS) --report $$report > $$report.log 2>&1; \
+		result=$$?; \
+		echo "check-memory-resets-release-1.2: $$netlist: $$(grep -E '^check-memory-resets: (PASS|FAIL|ERROR)' $$report.log)"; \
+		if [ $$result -ne 1 ]; then echo "check-memory-resets-release-1.2: $$netlist ended with $$result, not 1"; status=1; fi; \
+	done; \
+	exit $$status
+
+check-memory-resets-patch: eco
+	@mkdir -p $(MEMORY_RESETS)/patch
+	@status=0; \
+	for netlist in $(ECO_150_LAST)/hsu.v $(ECO_156_LAST)/hsu.v; do \
+		report=$(MEMORY_RESETS)/patch/$$(echo $$netlist | tr / _).txt; \
+		python3 scripts/check_memory_resets.py $$netlist $(MEMORY_RESET_ARGS) --report $$report > $$report.log 2>&1 || status=1; \
+		echo "check-memory-resets-patch: $$netlist: $$(grep -E '^check-memory-resets: (PASS|FAIL|ERROR)' $$report.log)"; \
+	done; \
+	exit $$status
+
 # Hold buffers by endpoint class
 HOLD_CLASSES := $(BUILD)/hold_classes
 

@@ -1,37 +1,43 @@
-# Lourmarin-HSU raised-clock (156 MHz) sign-off configuration
+# Lourmarin-HSU raised-clock (156 MHz) revision, release 1.3: the functional patch of release 1.2's layout
 include = ["signoff/hsu_156.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
 name = "hsu_156-$cells$fill"
 design = "design.json"
 patience = 4
 
-# Timing ECO round whose layout is judged: -D round=N judges an earlier one
-[vars]
-round = "3"
 # Standard-cell Liberty revision: 0.1.3 (the flow platform's copy) or 0.1.4 (the kit's), -D cells=0.1.4
+[vars]
 cells = "0.1.3"
 # Layout whose timing is judged: "" the routed DEF, ".fillnet" the same DEF with the metal fill of the
 # filled GDS added as the grounded special net FILL_METAL (make fill), so that the extraction holds
 # the fill. -D fill=.fillnet with --only timing is the fill-aware timing judgement.
 fill = ""
 
+# The synthesis of the current RTL, which the patch copied its new cells from
 [files]
 synth = "build/hsu/synth/hsu.synth.v"
-def = "build/hsu_156/round$round/hsu$fill.def"
-gds = "build/hsu_156/round$round/hsu.filled.gds"
+def = "build/hsu_156/patch/hsu$fill.def"
+gds = "build/hsu_156/patch/hsu.filled.gds"
 
-# The rounds change only cells on the routed base layout. The start is the DEF that the base's
-# final stage wrote from its database.
+# The patch starts from release 1.2's routed layout of this revision, rebuilt from that release's
+# commit. It changes the logic of the registers at the tile memories' pins (review finding H1), so
+# logic is let go. Its two new registers join a leaf of the core clock tree, whose cells and places
+# stay, and the cells that it sweeps as dead are the only start cells that leave.
 [frozen]
-start = "build/hsu/final/hsu.final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/release-1.2/build/hsu_156/round3/hsu.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_reset.core_seen_n*"]
+reason = "the functional patch of H1 adds the registers u_reset.core_seen_n[0] and [1] on the core clock"
 
-# Cells touched by all rounds: at most 4% of the frozen database's cells without fill and tap cells.
-# The frozen database holds 108,975 cells besides fill (sg13g2_fill_1 to _8, master type CORE_SPACER)
-# and tap cells (CORE_WELLTAP, none on this layout), as each round's summary.txt counts them, and 4%
-# of that is 4,359.
+# Cells touched by the patch alone
+[[goal]]
+figure = "patch_cells_touched"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+
+# Cells touched by the patch and the release 1.2 timing rounds (432) against the release 1.0
+# base: at most 4% of its 108,975 cells without fill and tap cells, 4,359
 [[goal]]
 figure = "eco_cells_touched"
-value = "cells_added + cells_removed + cells_resized + cells_moved"
+value = "cells_added + cells_removed + cells_resized + cells_moved + 432"
 max = 4359
 
 # Density of the fill drawn into the GDS
