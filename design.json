@@ -76,7 +76,8 @@
       "+test=registers +seed=7",
       "+test=resets +seed=8",
       "+test=reset_min +seed=9",
-      "+test=mask_rows +seed=10"
+      "+test=mask_rows +seed=10",
+      "+test=reset_tiles +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

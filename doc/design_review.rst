@@ -235,12 +235,15 @@ specification only.
        exactly that lag, and a mutant that adds a cycle
    * - H3
      - With hd_fire held high across four or more cancellations, each a
-       cycle with two drops of one bar, the backlog of 3 saturates and
-       ``FIRE_DROP_COUNT`` counts low. A clear-on-write with drops waiting
-       counts them after the clear.
+       cycle with two drops of one bar, the backlog of 3 was taken to
+       saturate so that ``FIRE_DROP_COUNT`` counts low. A clear-on-write
+       with a drop waiting counts it after the clear. Working the case
+       through the fire rules shows that a bar's next cancellation needs a
+       held fire, and the cycle that holds it has no drop of that bar, so at
+       most one drop waits and none is lost.
      - minor
-     - The specification states the bound of three waiting drops and the
-       clear-on-write outcome. The count is unchanged, since an exact count
-       would change the layout.
-     - fires (both cases against the model)
-
+     - The specification states that at most one drop of each bar waits,
+       when it is counted, and the clear-on-write outcome. The count is
+       unchanged.
+     - fires (hd_fire held high across six cancellations, and a clear with
+       a drop waiting, both against the model)

@@ -371,15 +371,14 @@ PRINTING, a released line is being read out; FIRE_HELD, a fire is held.
 Tile contents are not changed by any reset.
 
 ``FIRE_DROP_COUNT`` takes at most one dropped fire of each bar in a cycle.
-When a held fire is cancelled in a cycle in which a fire of the same bar is
-also dropped, the second drop waits and is counted in a later cycle. Up to
-three drops wait for each bar, and a drop beyond them is not counted. The
-count therefore falls short by one for each such cancellation beyond the
-third that comes before the waiting drops are counted, for example with
-hd_fire held high across four or more cancellations. A write to
-``FIRE_DROP_COUNT`` sets each bar's count to 1 if the bar counts a drop in
-the write's cycle and to 0 otherwise. Drops still waiting are counted after
-the write, although they came before it.
+Two drops of one bar come in one cycle only when a held fire of that bar is
+cancelled while another fire of that bar is dropped. The second drop then
+waits, and is counted at the first later cycle in which the bar has no new
+drop. A bar holds its next fire in such a cycle, so at most one drop of each
+bar waits and every drop is counted. A write to ``FIRE_DROP_COUNT`` sets
+each bar's count to 1 if the bar counts a drop in the write's cycle and to 0
+otherwise. A drop still waiting is counted after the write, although it came
+before it.
 
 Configuration and lines
 ~~~~~~~~~~~~~~~~~~~~~~~

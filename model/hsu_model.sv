@@ -46,6 +46,7 @@ package hsu_model;
   localparam int COUNT_FIRE_DROP1 = 2;
 
   localparam realtime NEVER = 1.0e18;
+  localparam int MAX_WAITING_DROPS = 3;
 
   typedef bit [15:0] head_beat_t;
   typedef bit [31:0] word_t;
@@ -320,6 +321,14 @@ package hsu_model;
     bit fire_is_held;
     bit held_may_release;
 
+    // Dropped fires: those handled in the coming cycle, those waiting, the most that waited, those
+    // lost, and the cycles in which each bar's count took one
+    int drops_due[2];
+    int drops_waiting[2];
+    int drops_most_waiting[2];
+    int drops_lost[2];
+    longint drop_counted[2][$];
+
     function new(realtime lag_ns);
       status_lag_ns = lag_ns;
       for (int a = 0; a < 1024; a++) if (is_config_register(10'(a))) config_field[a] = new(0);
@@ -341,6 +350,9 @@ package hsu_model;
       lines_printing = 0;
       fire_is_held = 0;
       held_may_release = 0;
+      drops_due = '{0, 0};
+      drops_waiting = '{0, 0};
+      foreach (drop_counted[b]) drop_counted[b].delete();
       update_readonly(time_ns);
       if (write_open) close_open_store();
       write_open = 0;
@@ -395,9 +407,39 @@ package hsu_model;
       step_counter(COUNT_LINE_ERR, time_ns);
     endfunction
 
+    // Note a fire dropped in the coming cycle; drop_cycle counts it
     function void fire_dropped(int bar, realtime time_ns);
       set_sticky(STICKY_FIRE_DROP0 + bar, time_ns, 1);
-      step_counter(COUNT_FIRE_DROP0 + bar, time_ns);
+      drops_due[bar]++;
+    endfunction
+
+    // Count the drops of one cycle
+    // Each bar's count takes one drop a cycle. The rest wait for the following cycles, at most
+    // MAX_WAITING_DROPS of them, and any further drop is lost.
+    function void drop_cycle(longint cycle, realtime time_ns);
+      for (int b = 0; b < 2; b++) begin
+        int total;
+        total = drops_waiting[b] + drops_due[b];
+        drops_due[b] = 0;
+        if (total == 0) continue;
+        step_counter(COUNT_FIRE_DROP0 + b, time_ns);
+        drop_counted[b].push_back(cycle);
+        drops_waiting[b] = total - 1;
+        if (drops_waiting[b] > drops_most_waiting[b]) drops_most_waiting[b] = drops_waiting[b];
+        if (drops_waiting[b] > MAX_WAITING_DROPS) begin
+          drops_lost[b] += drops_waiting[b] - MAX_WAITING_DROPS;
+          drops_waiting[b] = MAX_WAITING_DROPS;
+        end
+      end
+    endfunction
+
+    // Count a bar reads after a clear in a given cycle: one for a drop counted in that cycle, and
+    // every drop counted after it
+    function int drops_after_clear(int bar, longint cycle);
+      int total;
+      total = 0;
+      for (int i = drop_counted[bar].size() - 1; i >= 0 && drop_counted[bar][i] >= cycle; i--) total++;
+      return total > 16'hFFFF ? 16'hFFFF : total;
     endfunction
 
     function void late_fire(int bar, realtime time_ns, bit surely);
@@ -699,6 +741,7 @@ package hsu_model;
     int drops[2];
     int holds[2];
     int lates[2];
+    bit exact_fires;
 
     function new(register_model model, int slack_cycles, int line_gap_cycles, int readout_gap_cycles);
       registers = model;
@@ -825,9 +868,23 @@ package hsu_model;
       return FIRE_HELD_OUTCOME;
     endfunction
 
+    // Outcome of a fire that sees exactly the line starts and discards sampled up to its own edge
+    // Runs use it while hd_fire is held high across line starts and discards, and release no line
+    // meanwhile.
+    function fire_outcome_t exact_outcome(int bar, longint cycle, output line_record target);
+      target = null;
+      if (held != null) return FIRE_DROPPED_OUTCOME;
+      target = next_line(cycle + 1, null);
+      if (target == null || target.bar != bar) begin
+        target = null;
+        return FIRE_DROPPED_OUTCOME;
+      end
+      return FIRE_HELD_OUTCOME;
+    endfunction
+
     // Handle the fires sampled at one edge, bar 0 first
     // A fire whose outcome would depend on when the block notices a nearby event is a fault of the run,
-    // so the runs place their fires away from such events.
+    // so the runs place their fires away from such events, unless they ask for exact timing.
     function void fire(bit [1:0] bits, longint cycle, realtime time_ns, realtime period_ns);
       for (int b = 0; b < 2; b++) begin
         line_record early_target;
@@ -835,8 +892,14 @@ package hsu_model;
         fire_outcome_t early_outcome;
         fire_outcome_t late_outcome;
         if (!bits[b]) continue;
-        early_outcome = outcome(b, cycle, 0, early_target);
-        late_outcome = outcome(b, cycle, 1, late_target);
+        if (exact_fires) begin
+          early_outcome = exact_outcome(b, cycle, early_target);
+          late_outcome = early_outcome;
+          late_target = early_target;
+        end else begin
+          early_outcome = outcome(b, cycle, 0, early_target);
+          late_outcome = outcome(b, cycle, 1, late_target);
+        end
         if (early_outcome != late_outcome || early_target != late_target)
           problems.push_back($sformatf("bench: the fire for bar %0d at cycle %0d has no single outcome", b, cycle));
         if (early_outcome == FIRE_DROPPED_OUTCOME) begin

@@ -20,6 +20,7 @@ module hsu_register_master (
   localparam int SETTLE_EDGES = 8;
 
   bit resets_with_port = 1;
+  bit drops_on_core_reset = 0;
   bit open = 0;
   bit open_write;
   bit [9:0] open_address;
@@ -52,6 +53,16 @@ module hsu_register_master (
   // Drop the request when the port reset resets the master too
   always @(negedge reg_rst_n) begin
     if (resets_with_port && reg_req) begin
+      reg_req = 1'b0;
+      dropped = 1;
+      if (open && open_write) board.write_dropped($realtime);
+      open = 0;
+    end
+  end
+
+  // Drop the request at a core reset when asked to, so that a write cut by it is not taken again
+  always @(negedge core_rst_n) begin
+    if (drops_on_core_reset && reg_req) begin
       reg_req = 1'b0;
       dropped = 1;
       if (open && open_write) board.write_dropped($realtime);

@@ -16,8 +16,9 @@ package hsu_scoreboard;
   localparam int EVENT_SLACK = 4;
   localparam int MAX_VERSIONS = 16;
 
-  // A freed half may take a few cycles to show on ras_tready.
-  localparam int FREE_TOLERANCE = 4;
+  // A freed half shows on ras_tready after exactly this many cycles. From the older of two buffered
+  // lines, ras_tready is low at the three edges after its last head beat and high at the fourth.
+  localparam int FREE_TOLERANCE = 3;
 
   // One packet for the raster port
   class raster_packet;
@@ -42,6 +43,7 @@ package hsu_scoreboard;
     bit core_in_reset;
     bit release_seen;
     longint ready_grace_until;
+    longint ready_low_until = -1;
     realtime release_ns;
     realtime last_raster_ns;
     bit release_timed;
@@ -81,6 +83,7 @@ package hsu_scoreboard;
     // Resets
     function void core_reset_assert(realtime time_ns);
       core_in_reset = 1;
+      ready_low_until = -1;
       tracker.core_reset();
       registers.core_reset(time_ns);
       foreach (lane_line[i]) begin
@@ -118,6 +121,7 @@ package hsu_scoreboard;
     // Sample the head ports at a rising edge of core_clk
     function void head_sample(longint at_cycle, realtime time_ns, bit in_reset, bit [31:0] valid, bit [31:0] ready,
                               bit [511:0] data, bit [31:0] bar);
+      registers.drop_cycle(at_cycle, time_ns);
       if (in_reset) begin
         if (valid != 0) fail($sformatf("hd_valid is 0x%08h at cycle %0d during core reset", valid, at_cycle));
         foreach (valid_before[i]) valid_before[i] = 0;
@@ -161,7 +165,7 @@ package hsu_scoreboard;
           line.lane_done_cycle[lane] = at_cycle;
           lane_last[lane] = line;
           lane_line[lane] = null;
-          if (all_lanes_done(line)) finish_line(line, at_cycle, time_ns);
+          if (all_lanes_done(line)) finish_line(line, at_cycle, time_ns, ready == '1);
         end
       end
       if (ready != '1)
@@ -207,6 +211,9 @@ package hsu_scoreboard;
         end
       end
       full = tracker.full_halves();
+      if (ready && at_cycle <= ready_low_until)
+        fail($sformatf("ras_tready is high at cycle %0d, %0d cycles after the last head beat of the older buffered line",
+                       at_cycle, at_cycle - (ready_low_until - FREE_TOLERANCE)));
       if (ready && full >= 2)
         fail($sformatf("ras_tready is high at cycle %0d while both halves hold lines not read out", at_cycle));
       if (!ready && full < 2 && at_cycle > ready_grace_until)
@@ -223,7 +230,9 @@ package hsu_scoreboard;
     endfunction
 
     // Check a line once every port has taken its last beat
-    function void finish_line(line_record line, longint at_cycle, realtime time_ns);
+    function void finish_line(line_record line, longint at_cycle, realtime time_ns, bit heads_ready);
+      // Hold ras_tready low for the lag only where both halves held lines and every port was ready
+      if (heads_ready && tracker.full_halves() >= 2) ready_low_until = at_cycle + FREE_TOLERANCE;
       tracker.line_done(line, at_cycle, time_ns);
       ready_grace_until = at_cycle + FREE_TOLERANCE > ready_grace_until ? at_cycle + FREE_TOLERANCE : ready_grace_until;
       check_data(line);

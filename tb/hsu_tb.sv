@@ -476,6 +476,7 @@ module hsu_tb;
       "resets": run_resets();
       "reset_min": run_reset_min();
       "mask_rows": run_mask_rows();
+      "reset_tiles": run_reset_tiles();
       default: board.fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -315,6 +315,33 @@
     wait_done(line);
   endtask
 
+  // Time ras_tready against the last head beat of the older of two buffered lines
+  task automatic time_freed_half(int round);
+    line_record older;
+    line_record newer;
+    line_record waiting;
+    longint last_beat;
+    int lag;
+    fire_gate = 0;
+    send_line(round % 2, older, 1);
+    send_line(1 - round % 2, newer);
+    queue_line(round % 2);
+    wait_complete(newer);
+    wait_cycles(20 + round);
+    if (ras_tready) board.fail("ras_tready is high with both halves holding lines");
+    fire_gate = 1;
+    wait_done(older);
+    last_beat = older.done_cycle;
+    while (board.tracker.next_id == newer.id + 1) @(posedge core_clk);
+    waiting = newest_line();
+    lag = int'(waiting.first_cycle - last_beat) - 1;
+    phase($sformatf("last head beat of line %0d at cycle %0d, first beat of line %0d taken at cycle %0d, lag %0d cycles",
+                    older.id, last_beat, waiting.id, waiting.first_cycle, lag));
+    if (lag != FREE_TOLERANCE)
+      board.fail($sformatf("ras_tready lags the freed half by %0d cycles, expected %0d", lag, FREE_TOLERANCE));
+    drain();
+  endtask
+
   // Run backpressure: random hd_ready and long stalls on one lane
   task automatic run_backpressure();
     int percent[3];
@@ -327,8 +354,14 @@
     for (int b = 0; b < 2; b++) begin
       write_web(b, int'($urandom_range(4095)) - 2048);
       randomize_heads(b);
-      repeat (10) write_seam(b, $urandom_range(30), random_pool_tile(), phase_for_row(b, random_pool_row(10)));
     end
+
+    // Seams stay at tile 0 and phase 0 here, and take their rows once the counts restart
+    phase("ras_tready after the older of two buffered lines is read out, hd_ready high");
+    for (int round = 0; round < 2; round++) time_freed_half(round);
+    write_line_count(0, 0);
+    for (int b = 0; b < 2; b++)
+      repeat (10) write_seam(b, $urandom_range(30), random_pool_tile(), phase_for_row(b, random_pool_row(10)));
     wait_port_idle();
     phase("print 8 lines with hd_ready random on every lane and gaps in the raster stream");
     heads.ready_percent = 70;
@@ -605,6 +638,9 @@
     wait_done(first);
     expect_register(ADDR_LINE_ERR_COUNT, 32'hFFFF_FFFF, 1, "cancelled fire");
 
+    drops_across_cancels(6);
+    clear_with_waiting_drop();
+
     phase("both fire bits high for 65,540 cycles with no line, so that both counts saturate");
     @(negedge core_clk);
     hd_fire = 2'b11;
@@ -616,6 +652,93 @@
     clear_status();
     expect_drops(0, 0, "cleared counts");
     auto_fire = 1;
+  endtask
+
+  // Hold hd_fire[0] high across short lines of bar 0, each of which cancels the fire that holds it
+  task automatic drops_across_cancels(int lines);
+    int holds_before;
+    int drops_before;
+    int lost_before;
+    int dropped;
+    int lost;
+    int expected;
+    word_t value;
+    phase($sformatf("hd_fire[0] held high across %0d short lines of bar 0", lines));
+    wait_cycles(20);
+    write_register(ADDR_FIRE_DROP_COUNT, 32'h0);
+    expect_drops(0, 0, "quiet clear");
+    holds_before = board.tracker.holds[0];
+    drops_before = board.tracker.drops[0];
+    lost_before = board.registers.drops_lost[0];
+    board.tracker.exact_fires = 1;
+    @(negedge core_clk);
+    hd_fire = 2'b01;
+    for (int i = 0; i < lines; i++) queue_bad(0, 3 + 2 * i, 2 + 2 * i);
+    wait_raster_idle();
+    wait_cycles(4);
+    @(negedge core_clk);
+    hd_fire = 2'b00;
+    wait_cycles(10);
+    board.tracker.exact_fires = 0;
+
+    // Expect the model's count, which takes one drop a cycle and loses any beyond three waiting
+    dropped = board.tracker.drops[0] - drops_before;
+    lost = board.registers.drops_lost[0] - lost_before;
+    expected = dropped - lost;
+    phase($sformatf("%0d fires held and %0d dropped, at most %0d drops waiting so far, %0d lost, FIRE_DROP_COUNT bar 0 expected %0d",
+                    board.tracker.holds[0] - holds_before, dropped, board.registers.drops_most_waiting[0], lost,
+                    expected));
+    if (board.tracker.holds[0] - holds_before != lines)
+      board.fail($sformatf("bench: %0d of %0d short lines held the fire", board.tracker.holds[0] - holds_before, lines));
+    if (!board.registers.counter[COUNT_FIRE_DROP0].certain()
+        || board.registers.counter[COUNT_FIRE_DROP0].current_max() != word_t'(expected))
+      board.fail($sformatf("bench: the model's FIRE_DROP_COUNT bar 0 is not exactly %0d", expected));
+    read_register(ADDR_FIRE_DROP_COUNT, value);
+    phase($sformatf("FIRE_DROP_COUNT reads %0d and %0d", value[15:0], value[31:16]));
+    if (value != word_t'(expected))
+      board.fail($sformatf("FIRE_DROP_COUNT reads 0x%08h after fires held high across %0d cancels, expected %0d for bar 0 and 0 for bar 1",
+                           value, lines, expected));
+    clear_status();
+  endtask
+
+  // Clear FIRE_DROP_COUNT while bar 0 has a drop waiting
+  // Both bits of hd_fire stay high, so both bars drop a fire in every cycle around the write, and bar 0
+  // also holds the drop left by a cancelled fire. Whatever the cycle of the write, bar 0 then reads one
+  // more than bar 1.
+  task automatic clear_with_waiting_drop();
+    longint first_cycle;
+    longint last_cycle;
+    word_t value;
+    bit matched;
+    phase("FIRE_DROP_COUNT cleared while a drop of bar 0 waits");
+    wait_cycles(20);
+    board.tracker.exact_fires = 1;
+    @(negedge core_clk);
+    hd_fire = 2'b11;
+    queue_bad(0, 40, 39);
+    wait_raster_idle();
+    wait_cycles(4);
+    first_cycle = cycle;
+    write_register(ADDR_FIRE_DROP_COUNT, $urandom);
+    last_cycle = cycle;
+    wait_cycles(4);
+    @(negedge core_clk);
+    hd_fire = 2'b00;
+    wait_cycles(10);
+    board.tracker.exact_fires = 0;
+    read_register(ADDR_FIRE_DROP_COUNT, value);
+    phase($sformatf("FIRE_DROP_COUNT reads %0d and %0d after a clear between cycles %0d and %0d",
+                    value[15:0], value[31:16], first_cycle, last_cycle));
+
+    // Find a cycle of the write that explains both counts
+    matched = 0;
+    for (longint c = first_cycle; c <= last_cycle && !matched; c++)
+      if (value[15:0] == board.registers.drops_after_clear(0, c) && value[31:16] == board.registers.drops_after_clear(1, c))
+        matched = 1;
+    if (!matched || value[15:0] != value[31:16] + 1)
+      board.fail($sformatf("FIRE_DROP_COUNT reads %0d and %0d, which no cycle of the clear explains with the waiting drop counted after it",
+                           value[15:0], value[31:16]));
+    clear_status();
   endtask
 
   // Read back every listed register
@@ -1118,4 +1241,95 @@
     drain();
     expect_register(ADDR_LINE_COUNT, 32'hFFFF, word_t'((254 + 7) % 256) | (word_t'((251 + 7) % 256) << 8),
                     "line counts after the wrap");
+  endtask
+
+  // Edges after a line's last beat over which its row fetches are swept
+  // With no line in print, this design issues the 31 fetches from about 17 to 48 cycles after the last
+  // beat and takes the last row about 52 cycles after it. The sweep keeps a margin on both sides.
+  localparam int FETCH_FIRST_CYCLE = 14;
+  localparam int FETCH_LAST_CYCLE = 56;
+
+  // Check the tiles through printed lines
+  // Lines 0 to 8 after a count of 0 put seams 0 to 28 on every row of tile 0, and seams 29 and 30 on
+  // rows 0 to 8 of tiles 1 and 2. The scoreboard takes each row as the model's stores allow, so a row
+  // cut by a reset must hold its old or new value whole.
+  task automatic check_tiles(string label);
+    phase($sformatf("print 9 lines that fetch every row of tile 0, %s", label));
+    fire_gate = 1;
+    write_line_count(0, 0);
+    for (int k = 0; k < SEAMS - 2; k++) write_seam(0, k, 0, 9 * k);
+    write_seam(0, SEAMS - 2, 1, 0);
+    write_seam(0, SEAMS - 1, 2, 0);
+    repeat (9) queue_line(0, 1);
+    drain();
+  endtask
+
+  // Assert core_rst_n for the shortest allowed time at a fraction of a core_clk cycle after the edge
+  task automatic reset_at(real fraction, realtime length_ns);
+    #(fraction * core_period_ns);
+    pulse_reset(1, 0, length_ns);
+    note_core_reset();
+  endtask
+
+  // Run reset_tiles: core resets of minimum length across tile writes and row fetches
+  task automatic run_reset_tiles();
+    real fractions[3];
+    realtime length_ns;
+    int write_cycles;
+    int row;
+    int offsets_seen[int];
+    fractions = '{0.05, 0.45, 0.95};
+    length_ns = 4.0 * (reg_period_ns > core_period_ns ? reg_period_ns : core_period_ns);
+    master.resets_with_port = 0;
+    master.drops_on_core_reset = 1;
+
+    phase("load every row of tile 0 and rows 0 to 8 of tiles 1 and 2");
+    load_rows('{0}, 0, 256);
+    load_rows('{1, 2}, 0, 9);
+    check_tiles("before the resets");
+
+    phase("time a tile write from reg_req to reg_ack");
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_TILE_DATA_HI, $urandom);
+    write_register(ADDR_TILE_WRITE, 32'h0000_00FF);
+    write_cycles = int'((master.ack_rise_ns - master.open_request_ns) / core_period_ns) + 1;
+    phase($sformatf("the tile write takes %0d core_clk cycles to reg_ack", write_cycles));
+
+    // Cover the access from reg_req to a few cycles past reg_ack, one row of tile 0 for each reset
+    row = 0;
+    foreach (fractions[f]) begin
+      phase($sformatf("core reset %0.2f of a cycle after each of the %0d edges from reg_req of a tile write",
+                      fractions[f], write_cycles + 6));
+      for (int k = 0; k <= write_cycles + 5; k++) begin
+        write_register(ADDR_TILE_DATA_LO, $urandom);
+        write_register(ADDR_TILE_DATA_HI, $urandom);
+        background_access(1, ADDR_TILE_WRITE, word_t'(row));
+        @(posedge core_clk);
+        repeat (k) @(posedge core_clk);
+        reset_at(fractions[f], length_ns);
+        wait (background_done);
+        row++;
+      end
+    end
+    check_tiles("after resets across tile writes");
+
+    // Each line puts all 31 seams on one row of tile 0, a new row for every reset
+    foreach (fractions[f]) begin
+      phase($sformatf("core reset %0.2f of a cycle after each of the edges %0d to %0d from a line's last beat",
+                      fractions[f], FETCH_FIRST_CYCLE, FETCH_LAST_CYCLE));
+      fire_gate = 0;
+      for (int k = FETCH_FIRST_CYCLE; k <= FETCH_LAST_CYCLE; k++) begin
+        line_record line;
+        write_line_count(row % 256, 0);
+        send_line(0, line);
+        wait_complete(line);
+        while (cycle < line.last_cycle + k) @(posedge core_clk);
+        offsets_seen[int'(cycle - line.last_cycle)] = 1;
+        reset_at(fractions[f], length_ns);
+        row++;
+      end
+    end
+    phase($sformatf("resets came at %0d distinct cycle offsets from the last beat", offsets_seen.num()));
+    check_tiles("after resets across row fetches");
+    master.drops_on_core_reset = 0;
   endtask
