@@ -104,13 +104,17 @@ eco_patch_log = $(abspath $(1)/flow)/logs/ihp-sg13g2/hsu/roundpatch/eco_patch.lo
 # Checks of a revision's patch
 # Its netlist is proved against the RTL, its memories stand where the base's stand, and the own checks
 # run on it at the revision's period. Its GDS gets the density fill (make fill-150, fill-156).
-# $(1) target suffix, $(2) revision folder, $(3) unused, $(4) period
+# $(1) target suffix, $(2) revision folder, $(3) released round folder, $(4) period
 define eco_checks
 $$(eval $$(call equivalence_rules,eco-equiv-$(1),$(2)/patch/hsu.v,$(2)/equiv,$(2)/stamps/equiv.sha256,$$(SYNTH_NETLIST),$(2)/patch/hsu.gds))
 
 .PHONY: eco-$(1) eco-equiv-$(1) eco-floorplan-$(1) fill-$(1) check-own-$(1)
-eco-$(1): $(2)/patch/hsu.gds
+eco-$(1): $(2)/patch/units.tsv
 	@echo "eco: the patch of $(2) is in $(2)/patch"
+
+$(2)/patch/units.tsv: $(2)/patch/hsu.gds eco/patch_units.py
+	python3 eco/patch_units.py --patch $(2)/patch/patch.tsv --changes $(2)/patch/touched.tsv \
+		--start $(3)/hsu.v --output $$@
 
 eco-equiv-$(1): $(2)/equiv/passed
 
@@ -136,13 +140,13 @@ endef
 
 # Base revision
 $(eval $(call eco_patch,$(ECO_150),$(FROZEN_150),$(ECO_150_PERIOD),$(FROZEN_BUILD)/hsu_150/round1/start_cells.tsv,frozen))
-$(eval $(call eco_checks,150,$(ECO_150),,$(ECO_150_PERIOD)))
+$(eval $(call eco_checks,150,$(ECO_150),$(FROZEN_150),$(ECO_150_PERIOD)))
 
 # Raised-clock revision
 # The patch is not a timing round. The cells that it touches count alone, and with those of the three
 # rounds against the release 1.0 base.
 $(eval $(call eco_patch,$(ECO_156),$(FROZEN_156),$(ECO_156_PERIOD),$(FROZEN_BUILD)/hsu_156/round1/start_cells.tsv,frozen))
-$(eval $(call eco_checks,156,$(ECO_156),,$(ECO_156_PERIOD)))
+$(eval $(call eco_checks,156,$(ECO_156),$(FROZEN_156),$(ECO_156_PERIOD)))
 
 # Both revisions
 .PHONY: eco eco-equiv eco-floorplan fill

@@ -26,7 +26,12 @@ proc patch_net {name {create 0}} {
   if {!$create} {
     error "patch: no net $name in the database"
   }
-  return [odb::dbNet_create $block $name]
+  return [odb::dbNet_create $block [patch_escape $name]]
+}
+
+# New names take the database's escaped brackets, as the netlist's names do there
+proc patch_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
 }
 
 proc patch_inst {name} {
@@ -175,7 +180,7 @@ while {[gets $channel line] >= 0} {
       if {$cell eq "NULL"} {
         error "patch: no master $master"
       }
-      set inst [odb::dbInst_create $block $cell $name]
+      set inst [odb::dbInst_create $block $cell [patch_escape $name]]
       if {$inst eq "NULL"} {
         error "patch: cell $name could not be made"
       }
@@ -332,6 +337,37 @@ foreach inst $added {
   $inst setLocation {*}[dict get $placed $inst]
   $inst setPlacementStatus PLACED
 }
+
+# Buffer the long nets of new gates
+# A new gate stands beside the drivers of its inputs, so its own net may cross the unit to the
+# register that it feeds. A net of over 150 um gets an sg13g2_buf_4 after its gate.
+set buffered 0
+foreach inst $added {
+  if {$inst in $registers} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+      - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$length > 150 && [[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name eco_h1_drive -net_name eco_h1_drive_net
+      puts "patch: [$net getName] of [$inst getName] spans [format %.0f $length] um, buffered"
+      incr buffered
+    }
+  }
+}
+puts "patch: $buffered long nets of new gates buffered"
 
 # Size and buffer the new nets alone
 # Every cell and net that the patch did not make is marked do-not-touch for the repair, and gets its

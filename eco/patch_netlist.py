@@ -5,6 +5,7 @@ import argparse
 import collections
 import random
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -17,6 +18,7 @@ SEGMENT = 256
 BIASES = (0.5, 0.5, 0.1, 0.9, 0.03, 0.97)
 MASK = (1 << WIDTH) - 1
 FANOUT = 8
+PROOF_TRIES = 4
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate4sd[123])_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 
@@ -33,6 +35,7 @@ class Cells:
         self.functions = {}
         self.sequential = set()
         self.registers = {}
+        self.terms = {}
         for path in paths:
             library = liberty_models.parse(liberty_models.tokenize(Path(path).read_text()))
             for cell in library.children("cell"):
@@ -68,6 +71,7 @@ class Cells:
                 self.registers[name] = group.attributes
         else:
             self.functions[name] = {pin: self.compile(text) for pin, text in functions.items()}
+            self.terms[name] = {pin: smt_term(text) for pin, text in functions.items()}
 
     @staticmethod
     def compile(text):
@@ -75,6 +79,56 @@ class Cells:
         source = source.replace("1'b0", "0").replace("1'b1", "(-1)")
         names = sorted(set(re.findall(r"[A-Za-z_]\w*", source)))
         return names, compile(source, "<liberty>", "eval")
+
+
+# Liberty functions as SMT-LIB terms
+def smt_term(text):
+    tokens = re.findall(r"1'b[01]|[A-Za-z_][A-Za-z0-9_]*|[~&|^()]", liberty_models.expression(text, {}))
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else ""
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "~":
+            return f"(not {primary()})"
+        if token == "(":
+            inner = either()
+            if take() != ")":
+                raise PatchError(f"unbalanced function {text}")
+            return inner
+        if token == "1'b0":
+            return "false"
+        if token == "1'b1":
+            return "true"
+        return "{" + token + "}"
+
+    def chain(operator, below, name):
+        term = below()
+        while peek() == operator:
+            take()
+            term = f"({name} {term} {below()})"
+        return term
+
+    def both():
+        return chain("&", primary, "and")
+
+    def exclusive():
+        return chain("^", both, "xor")
+
+    def either():
+        return chain("|", exclusive, "or")
+
+    term = either()
+    if position != len(tokens):
+        raise PatchError(f"unparsed function {text}")
+    return term
 
 
 # Draw a word whose segments lean to 0 or 1
@@ -195,6 +249,44 @@ class Design:
             stack.pop()
         return self.values[net]
 
+    # Define a net's cone back to its free variables, as SMT-LIB functions named with a prefix
+    def define(self, net, prefix, lines, defined, sources):
+        net = self.net(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = prefix + current
+            if name in defined:
+                stack.pop()
+                continue
+            source = self.source(current)
+            if source is not None:
+                if source in ("1'b0", "1'b1"):
+                    value = "true" if source == "1'b1" else "false"
+                    lines.append(f"(define-fun |{name}| () Bool {value})")
+                elif source.startswith("port:") and source[5:] in self.constants:
+                    value = "true" if self.constants[source[5:]] else "false"
+                    lines.append(f"(define-fun |{name}| () Bool {value})")
+                else:
+                    sources.add(source)
+                    lines.append(f"(define-fun |{name}| () Bool |{source}|)")
+                defined.add(name)
+                stack.pop()
+                continue
+            instance, pin = self.driver[current]
+            term = self.cells.terms[instance.master][pin]
+            inputs = {argument: self.net(instance.pins[argument][0]) for argument in re.findall(r"{(\w+)}", term)}
+            missing = [input_net for input_net in inputs.values() if prefix + input_net not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            for argument, input_net in inputs.items():
+                term = term.replace("{" + argument + "}", f"|{prefix}{input_net}|")
+            lines.append(f"(define-fun |{name}| () Bool {term})")
+            defined.add(name)
+            stack.pop()
+        return prefix + net
+
     def free(self, source, variables):
         if source == "1'b0":
             return 0
@@ -265,20 +357,44 @@ def main():
     places = read_places(arguments.routed_def)
     uses = collections.Counter()
 
+    # Prove a routed net equal to a net of the synthesis
+    # Simulation only proposes the pair. The solver must show that no values of the registers and
+    # ports tell the two apart, or the pair is refused.
+    proofs = collections.Counter()
+
+    def proved_equal(synth_net, routed_net):
+        lines, defined, sources = [], set(), set()
+        left = synth.define(synth_net, "s/", lines, defined, sources)
+        right = routed.define(routed_net, "r/", lines, defined, sources)
+        declarations = [f"(declare-const |{source}| Bool)" for source in sorted(sources)]
+        query = "\n".join(declarations + lines + [f"(assert (not (= |{left}| |{right}|)))", "(check-sat)"]) + "\n"
+        try:
+            result = subprocess.run(["z3", "-smt2", "-T:60", "-in"], input=query, capture_output=True, text=True,
+                                    timeout=120)
+            answer = result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "none"
+        except subprocess.TimeoutExpired:
+            answer = "timeout"
+        proofs[answer] += 1
+        if answer not in ("sat", "unsat"):
+            print(f"patch: the solver gave no answer ({answer}) on {synth_net} against {routed_net}; the pair is refused")
+        return answer == "unsat"
+
     # Take the equal net nearest the register being patched that has room for one more load
     # Where every equal net is full, the synthesis's driver is copied instead.
     # A full net is taken only where its driver cannot be copied, such as a register's output.
-    def nearest(candidates, target, accept_full):
+    def nearest(synth_net, candidates, target, accept_full):
         def cost(net):
             full = len(routed.loads[net]) + uses[net] + 1 > FANOUT
             place = places.get(routed.driver[net][0].name)
             distance = abs(place[0] - target[0]) + abs(place[1] - target[1]) if place and target else 0
             return (full, distance, BUFFERS.match(routed.driver[net][0].master) is not None, net)
-        choice = min(candidates, key=cost)
-        if cost(choice)[0] and not accept_full:
-            return None
-        uses[choice] += 1
-        return choice
+        for choice in sorted(candidates, key=cost)[:PROOF_TRIES]:
+            if cost(choice)[0] and not accept_full:
+                return None
+            if proved_equal(synth_net, choice):
+                uses[choice] += 1
+                return choice
+        return None
 
     # Rebuild each changed register's inputs from routed nets where they exist
     records = []
@@ -302,8 +418,8 @@ def main():
             ties[load] += 1
             name = new_name(f"{load}_tie{ties[load]}")
             records.append(("cell", name, master, "", ""))
-            records.append(("pin", name, master, pin, name))
-            return name
+            records.append(("pin", name, master, pin, name + "_net"))
+            return name + "_net"
         source = synth.source(net)
         if source and source.startswith("register:"):
             stem = source[len("register:"):].rsplit(".", 1)[0]
@@ -311,14 +427,14 @@ def main():
                 return build_register(stem)
         value = synth.value(net, variables)
         if value in by_value:
-            choice = nearest(by_value[value], target, source is not None)
+            choice = nearest(net, by_value[value], target, source is not None)
             if choice is not None:
                 return choice
         if source is not None:
             raise PatchError(f"net {net} ({source}) has no equal in the routed netlist")
         instance, pin = synth.driver[net]
         name = new_name(instance.name)
-        output = new_name(net)
+        output = new_name("net" + net)
         made[net] = output
         records.append(("cell", name, instance.master, "", ""))
         records.append(("pin", name, instance.master, pin, output))
@@ -361,6 +477,8 @@ def main():
         handle.write("kind\tinstance\tmaster\tpin\tnet\n")
         for record in records:
             handle.write("\t".join(record) + "\n")
+    print(f"patch: reused nets proved equal {proofs['unsat']}, refused as different {proofs['sat']}, "
+          f"undecided and refused {sum(proofs.values()) - proofs['unsat'] - proofs['sat']}")
     print(f"patch: {len(changed)} registers changed, {added} cells to add, "
           f"{sum(1 for record in records if record[0] == 'connect')} pins to reconnect; written to {arguments.output}")
 
