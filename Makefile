@@ -60,7 +60,7 @@ help:
 	@echo "  fill        the density fill of both patched GDS, and each layout with its fill as a net"
 	@echo "  signoff     both revisions on both cell libraries, with and without the fill in the timing, and"
 	@echo "              their own checks (SIGNOFF_FLAGS=--record or --release)"
-	@echo "  release-check   the DEF files of releases 1.0 to 1.2 rebuilt byte for byte"
+	@echo "  release-check   the DEF files of releases 1.0 to 1.3 rebuilt byte for byte"
 	@echo "  ci          what continuous integration runs"
 	@echo "Settings: LANE_NOZZLES=$(LANE_NOZZLES) BUILD=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) THREADS=$(THREADS)"
 
@@ -298,11 +298,11 @@ ci:
 	@echo "ci: 4 of 8, release 1.2's layouts from its commit"
 	@$(MAKE) --no-print-directory frozen
 	@echo "ci: 5 of 8, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
-	@$(MAKE) --no-print-directory release-check
+	@$(MAKE) --no-print-directory release-1.0-check release-1.1-check release-1.2-check
 	@echo "ci: 6 of 8, the tile memory reset check failing on release 1.2's netlists"
 	@$(MAKE) --no-print-directory check-memory-resets-release-1.2
-	@echo "ci: 7 of 8, the patch of both revisions and their floorplan checks"
-	@$(MAKE) --no-print-directory eco eco-floorplan
+	@echo "ci: 7 of 8, the patch of both revisions, their floorplan checks and their DEF files against release 1.3's"
+	@$(MAKE) --no-print-directory eco eco-floorplan release-1.3-check
 	@echo "ci: 8 of 8, each patched netlist proved against the RTL and checked for tile memory resets"
 	@$(MAKE) --no-print-directory eco-equiv check-memory-resets-patch
 	@echo "ci: all passed"
@@ -351,9 +351,18 @@ doc-fill-picture: fill-picture
 
 # Releases rebuilt
 # Release 1.2's own Makefile, in the folder of its commit, rebuilds the DEF files of releases 1.0, 1.1
-# and 1.2 and checks them byte for byte against the hashes that each release recorded.
-.PHONY: release-check release-1.0-check release-1.1-check release-1.2-check
-release-check: release-1.0-check release-1.1-check release-1.2-check
+# and 1.2 and checks them byte for byte against the hashes that each release recorded. The patch of
+# release 1.3 must give the DEF files whose hashes tests/cases/release-1.3.sha256 holds, with ECO_150/
+# and ECO_156/ standing for the revisions' folders.
+RELEASE_1_3_HASHES := tests/cases/release-1.3.sha256
+
+.PHONY: release-check release-1.0-check release-1.1-check release-1.2-check release-1.3-check
+release-check: release-1.0-check release-1.1-check release-1.2-check release-1.3-check
 
 release-1.0-check release-1.1-check release-1.2-check: $(FROZEN)/commit
 	@$(FROZEN_MAKE) $@
+
+release-1.3-check: eco
+	@echo "release-1.3-check: the DEF files of release 1.3 against $(RELEASE_1_3_HASHES)"
+	@sed -e 's|  ECO_150/|  $(ECO_150)/|' -e 's|  ECO_156/|  $(ECO_156)/|' $(RELEASE_1_3_HASHES) \
+		| sha256sum --check --strict
