@@ -237,3 +237,25 @@ hold-classes:
 	@grep '^hold classes:' $(HOLD_CLASSES)/hold_classes.log
 	@grep -q '^hold classes: tables in ' $(HOLD_CLASSES)/hold_classes.log \
 		|| { echo "hold-classes: failed, see $(HOLD_CLASSES)/hold_classes.log"; exit 1; }
+
+# Data transitions over 1.0 and 1.5 ns by unit
+# The constraints set no design-rule transition below the Liberty's 2.5 ns, so these are figures and
+# not checks. Each revision's patched netlist is timed at the slow corner on the kit's cell Liberty
+# (0.1.4) with the parasitics of its fill-aware sign-off run, which make signoff writes first.
+# $(1) revision, $(2) revision folder, $(3) period
+define transition_rules
+.PHONY: transitions-$(1)
+transitions-$(1):
+	@mkdir -p $(2)/checks/transitions
+	@test -f build/signoff/hsu_$(1)-0.1.4.fillnet/parasitics/slow_1p08V_125C.spef \
+		|| { echo "transitions-$(1): no fill-aware parasitics of hsu_$(1) on 0.1.4, run make signoff first"; exit 1; }
+	CORE_PERIOD=$(3) TRANSITION_NETLIST=$(2)/patch/hsu.v \
+		TRANSITION_SPEF=build/signoff/hsu_$(1)-0.1.4.fillnet/parasitics/slow_1p08V_125C.spef \
+		TRANSITION_LIBERTY="$(KIT_REFERENCE)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MEMORY_LIBERTY:typ_1p20V_25C.lib=slow_1p08V_125C.lib)" \
+		TRANSITION_SDC=sdc/func.sdc TRANSITION_REPORT=$(2)/checks/transitions/slow_0.1.4.tsv \
+		$(call layout_session,scripts/transition_table.tcl,$(2)/checks/transitions/slow_0.1.4.log)
+	@grep '^transitions: ' $(2)/checks/transitions/slow_0.1.4.log
+	@grep -q '^transitions: done' $(2)/checks/transitions/slow_0.1.4.log
+endef
+$(eval $(call transition_rules,150,build/hsu_150,6.6667))
+$(eval $(call transition_rules,156,build/hsu_156,6.4103))

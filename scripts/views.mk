@@ -217,7 +217,7 @@ endef
 # Each revision's views come from the routed database, the DEF that VIEW_FILL names and the filled GDS
 # of its patch.
 # The names are expanded when the rules run, after the ECO's settings are read.
-$(eval $(call views_rules,views,$$(ECO_150_LAST)/hsu.odb,$$(ECO_150_LAST)/hsu.filled.gds,build/hsu_150/views,\
-	$$(ECO_150_PERIOD),run make eco-150 and make fill first,$$(ECO_150_LAST)/$$(VIEW_DEF_NAME)))
-$(eval $(call views_rules,views-156,$$(ECO_156_LAST)/hsu.odb,$$(ECO_156_LAST)/hsu.filled.gds,build/hsu_156/views,\
-	$$(ECO_156_PERIOD),run make eco-156 and make fill first,$$(ECO_156_LAST)/$$(VIEW_DEF_NAME)))
+$(eval $(call views_rules,views,$$(ECO_150_LAST)/hsu.odb,$$(ECO_150_LAST)/hsu.filled.gds,build/hsu_150/views,$$(ECO_150_PERIOD),\
+	run make eco-150 and make fill first,$$(ECO_150_LAST)/$$(VIEW_DEF_NAME)))
+$(eval $(call views_rules,views-156,$$(ECO_156_LAST)/hsu.odb,$$(ECO_156_LAST)/hsu.filled.gds,build/hsu_156/views,$$(ECO_156_PERIOD),\
+	run make eco-156 and make fill first,$$(ECO_156_LAST)/$$(VIEW_DEF_NAME)))
