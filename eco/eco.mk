@@ -54,6 +54,18 @@ eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 eco_results = $(abspath $(1)/flow)/results/ihp-sg13g2/hsu/round$(2)
 eco_log = $(abspath $(1)/flow)/logs/ihp-sg13g2/hsu/round$(2)/eco_round$(2).log
 
+# Released layouts judged with their own configurations
+# Release 1.2's commit judges its layouts, and the release 1.0 base, in its own folder, with its RTL
+# and netlists: RELEASE_CONFIG is hsu (release 1.0 base), hsu_150 or hsu_156 (release 1.2), and
+# RELEASE_FLAGS passes further options, such as -D cells=0.1.4 or --only timing. There the locked
+# limits are not compared, since that folder has none beside it.
+RELEASE_CONFIG ?= hsu_156
+RELEASE_FLAGS ?=
+
+.PHONY: release-signoff
+release-signoff: frozen
+	cd $(FROZEN_SOURCE) && signoff run signoff/$(RELEASE_CONFIG).toml $(RELEASE_FLAGS)
+
 # Functional patch of a released layout
 # The patch stage copies a released round's database, adds the cells and connections that
 # eco/patch_netlist.py finds between its netlist and the synthesis of the current RTL, routes the

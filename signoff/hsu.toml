@@ -1,4 +1,4 @@
-# Lourmarin-HSU base revision, the release 1.0 layout
+# Lourmarin-HSU base revision: the RTL's checks, and the layout flow of the current RTL from scratch
 include = ["signoff/hsu.limits.toml", "signoff/hsu.common.toml", "signoff/cells-$cells.toml"]
 design = "design.json"
 patience = 4
