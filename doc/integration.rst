@@ -7,19 +7,20 @@ at 150 MHz and the raised-clock revision at 156 MHz. The ports and registers
 themselves are specified in the Lourmarin-HSU interface specification. This
 page tells you what the block expects at its boundary and what it hands you.
 
-Every figure below was read from these layouts:
+Every figure below was read from these layouts of release 1.3:
 
-* Base: timing-ECO round 1 of the base revision (run E3), which added 24
-  hold cells to the routed layout of release 1.0 (run R17) and resized one.
-  It is the layout of release 1.1.
-* Raised: timing-ECO round 3 of the raised revision (run E4), on rounds 1
-  and 2 of releases 1.0 and 1.1 (runs E1 and E2). The three rounds together
-  added 89 cells, resized 247 and moved 96.
+* Base: the functional patch (run E5) of release 1.2's base layout, which is
+  timing-ECO round 1 (run E3) on the routed layout of release 1.0 (run R17).
+* Raised: the functional patch (run E5) of release 1.2's raised layout,
+  timing-ECO round 3 (run E4) on rounds 1 and 2 (runs E1 and E2).
 
-Every round kept the logic, pins, outline and clock tree of the release 1.0
-base. Both revisions are timed with revision 0.1.4 of the kit's standard-cell
-Liberty, and both also pass on revision 0.1.3, the copy of the layout flow's
-platform. Where one figure is given, it holds for both revisions.
+The patch adds 41 cells and removes 3 in each revision, for the synchronous
+clear of the tile memory controls (review finding H1). The rounds and the
+patch kept the pins, outline and clock tree of the release 1.0 base, and the
+clock tree gained only the patch's two registers on a leaf. Both revisions
+are timed with revision 0.1.4 of the kit's standard-cell Liberty, and both
+also pass on revision 0.1.3, the copy of the layout flow's platform. Where
+one figure is given, it holds for both revisions.
 
 Outline and core
 ----------------
@@ -65,28 +66,29 @@ left out. Min is the earliest early arrival and max the latest late arrival.
 Mean is the mean over the registers of the midpoint between early and late
 arrival, which is the arrival that the port budgets count from. Skew is max
 minus min, so it includes the derates. The figures were read from
-``clock_insertion.txt`` in the views of each revision (commit 3cb13ae), on
+``clock_insertion.txt`` in the views of each revision (commit 2c0f890), on
 revision 0.1.4 of the cells' Liberty, with the metal fill in the
-parasitics. No ECO round changed a clock cell, but the fill beside the two
-revisions' wires differs, and the raised revision's core_clk arrives up to
-20 ps later.
+parasitics. The patch added two registers on a core_clk leaf and changed no
+clock cell, but the fill beside the two revisions' wires differs, and the
+raised revision's core_clk arrives up to 22 ps later.
 
 ======  ===================  =========  ======  ======  ======  ======
 Corner  Clock                Registers  Min     Mean    Max     Skew
 ======  ===================  =========  ======  ======  ======  ======
-slow    core_clk, base       19,084     1.931   2.304   2.651   0.720
-slow    core_clk, raised     19,084     1.951   2.321   2.665   0.714
+slow    core_clk, base       19,086     1.932   2.304   2.675   0.743
+slow    core_clk, raised     19,086     1.951   2.321   2.697   0.746
 slow    reg_clk              83         0.396   0.441   0.487   0.091
-typ     core_clk, base       19,084     1.267   1.504   1.745   0.478
-typ     core_clk, raised     19,084     1.280   1.515   1.753   0.473
+typ     core_clk, base       19,086     1.267   1.504   1.745   0.478
+typ     core_clk, raised     19,086     1.280   1.515   1.754   0.474
 typ     reg_clk              83         0.257   0.289   0.322   0.065
-fast    core_clk, base       19,084     0.868   1.045   1.223   0.355
-fast    core_clk, raised     19,084     0.875   1.052   1.230   0.355
+fast    core_clk, base       19,086     0.868   1.045   1.223   0.355
+fast    core_clk, raised     19,086     0.875   1.053   1.230   0.355
 fast    reg_clk              83         0.179   0.204   0.230   0.051
 ======  ===================  =========  ======  ======  ======  ======
 
-Without the fill (``make views VIEW_FILL=0``) the mean core_clk arrival is
-2.256 ns (slow), 1.472 ns (typical) and 1.024 ns (fast) in both revisions.
+Without the fill (``make views VIEW_FILL=0``) release 1.2's views gave a mean
+core_clk arrival of 2.256 ns (slow), 1.472 ns (typical) and 1.024 ns (fast)
+in both revisions; they were not written again for release 1.3.
 
 The views of release 1.0, on revision 0.1.3, gave a skew of 0.497 ns at the
 slow corner. Revision 0.1.4 gives each input pin a range of capacitance, and
@@ -98,6 +100,10 @@ time, alone or together. The block releases them through its own
 synchronizers. Hold each one low for at least 4 cycles of core_clk and
 4 cycles of reg_clk, which is 80 ns in functional mode. In test_mode the
 reset pins drive the registers directly, so keep both high while you shift.
+The registers at the tile memories' pins take the core reset at a core_clk
+edge, so keep core_clk running while core_rst_n is low: the tile controls
+clear at the third or fourth rising edge after it falls, and the tile
+contents are kept.
 
 ``scan_en`` and ``test_mode`` are static and both 0 in functional operation.
 Each cycle in which ``hd_fire[B]`` is high counts as one fire, so give one
@@ -408,10 +414,14 @@ nothing or an unknown command, and on any port, named pin or worst slack
 more than 0.5 ps from the slack that the block's own constraints give in the
 session that wrote the file. All 12 files of each revision passed.
 
-The table compares the worst slack that the hand-off constraints give on the
-views' netlist and parasitics, both with the fill, with sign-off's
-fill-aware timing of the same layout on revision 0.1.4 (run S10, the views
-of commit 3cb13ae), in ns. They agree within 0.03 ps in every mode and at
+Release 1.3's views (commit 2c0f890) passed the same read-back, all six
+constraint files of each revision within 0.5 ps. They were not compared with sign-off
+as release 1.2's were. The table compares, for release 1.2's layouts, the
+worst slack that the hand-off constraints give on the views' netlist and
+parasitics, both with the fill, with sign-off's fill-aware timing of the
+same layout on revision 0.1.4 (run S10, the views of commit 3cb13ae), in ns.
+The patch leaves the fill-aware worst slacks within 0.3 ps of these (run
+S12c). They agree within 0.03 ps in every mode and at
 every corner but one: at the fast corner the raised revision's functional
 setup slack reads 1.8106 ns in the views and 1.8141 ns at sign-off.
 

@@ -219,6 +219,17 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - not reported by the incremental route
      - 0
      - 2.08
+   * - E5
+     - release 1.2's base round 1 and raised round 3, functional patch of
+       H1: 41 cells added, 3 swept in each (87f5cdf)
+     - patch, routed
+     - base +0.272, on 0.1.4 +0.086; raised +0.350, on 0.1.4 +0.095 (with
+       the fill at sign-off: base +0.227 / +0.046, raised +0.238 / +0.044)
+     - 0
+     - fast +0.097, on 0.1.4 +0.010 (base) and +0.011 (raised)
+     - not reported by the incremental route
+     - 0
+     - 2.08
 
 Sign-off runs
 =============
@@ -428,3 +439,33 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - placement, routing, power, slack
      - PARTIAL, all passed; renewed 8 recorded figures
      - S11
+   * - S12a
+     - 36e4f25, raised patch (first version), main build
+     - hsu_156, 0.1.4
+     - logic
+     - FAIL: equiv, two registers differ
+     - S12
+   * - S12b
+     - 36e4f25, patches (first version), with fill
+     - hsu_150 and hsu_156, both libraries
+     - timing, fill-aware
+     - stopped; hsu_156 on 0.1.4 failed parasitics and slack (-0.0366 ns)
+     - S12
+   * - S12c
+     - 87f5cdf, patches with their fill
+     - hsu_150 and hsu_156, both libraries
+     - timing, fill-aware (four runs)
+     - PARTIAL, 8 passed in each, none failed
+     - S12
+   * - S12d
+     - 87f5cdf, patches, ``--record``
+     - hsu_150 and hsu_156, both libraries
+     - frozen, goals (four runs)
+     - frozen passed; renewed eco_cells_touched and patch_cells_touched
+     - S12
+   * - S12f
+     - release 1.2 raised round 3 in its own folder
+     - hsu_156 of release 1.2, 0.1.4
+     - frozen, slack
+     - PARTIAL, 2 passed
+     - S12
