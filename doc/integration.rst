@@ -443,16 +443,17 @@ Sign-off on both cell libraries
 -------------------------------
 
 Both revisions' timing passes on revision 0.1.4 of the cells' Liberty and on
-the platform's revision 0.1.3, without the fill in the extraction and with
-it. The worst slacks over both modes, in ns, from release 1.2's sign-off
-run S11c (commit f2f097a), whose whole judgements of both revisions on both
-libraries gave SIGNOFF PASS with ``--release``:
+the platform's revision 0.1.3, with the fill in the extraction (run S12c),
+and the whole judgements without it passed every timing item (run S12e).
+The worst slacks over both modes, in ns, of release 1.3's patched layouts;
+the base on 0.1.3 was not judged whole, and its figures without the fill
+are release 1.2's (run S11c), which the patch leaves within 0.3 ps:
 
 ========  ========  ===========  ===========  ==========  ==========
 Revision  Library   Setup, slow  Setup, slow  Hold, fast  Hold, fast
                     no fill      fill         no fill     fill
 ========  ========  ===========  ===========  ==========  ==========
-Base      0.1.4     +0.112       +0.046       +0.009      +0.011
+Base      0.1.4     +0.112       +0.046       +0.009      +0.010
 Base      0.1.3     +0.298       +0.227       +0.095      +0.097
 Raised    0.1.4     +0.109       +0.044       +0.013      +0.017
 Raised    0.1.3     +0.301       +0.238       +0.095      +0.097
@@ -469,10 +470,10 @@ What was not checked
   and without it; a floating-fill extraction was not run. Where a capture
   clock gains more than its launch the two ends bound a path only up to
   that gain, which run S10 takes on each class's worst path.
-* The release runs (S11c) leave the kit's extra DRC rules out on a design
-  of over 10,000 cells. They ran with no marker on both release 1.2 layouts
-  on 0.1.4 in the main build (runs S10g and S10h), not on 0.1.3, which
-  changes no shape.
+* The release runs (S11c, S12e) leave the kit's extra DRC rules out on a
+  design of over 10,000 cells. They ran with no marker on both release 1.2
+  layouts on 0.1.4 in the main build (runs S10g and S10h), and were not run
+  on the patched layouts.
 * The IR drop figure rests on the memories' abstract view and typical power
   data.
 

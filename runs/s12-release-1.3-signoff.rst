@@ -102,6 +102,60 @@ four renewed ``eco_cells_touched`` (70 base, 476 raised, of 4,359) and added
 ``patch_cells_touched`` (44 each) in ``runs/signoff.csv``; frozen passed 6 of 6 in each. The goals
 group fails under ``--only``, since its other goals need figures of groups not run.
 
+Whole judgements (S12e)
+-----------------------
+
+``signoff run signoff/CONFIG.toml -D cells=CELLS -j 12 --release``, one at a time in the main build,
+on the patch of commit 87f5cdf with its fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ns)
+     - IR drop VDD, VSS
+     - Power (mW)
+     - Time
+   * - hsu_156, 0.1.4
+     - FAIL, 30 passed, record failed
+     - +0.1093, +0.0133
+     - 0.973%, 0.795%
+     - 153.63
+     - 41 min
+   * - hsu_156, 0.1.3
+     - FAIL, 30 passed, record failed
+     - +0.3013, +0.0954
+     - 0.961%, 0.789%
+     - 152.00
+     - 44 min
+   * - hsu_150, 0.1.4 (after S12g)
+     - SIGNOFF PASS, 31 passed
+     - +0.1116, +0.0088
+     - 0.941%, 0.767%
+     - 147.85
+     - 33 min
+
+Every check of the layouts passed: equivalence with the new synthesis and with the RTL, frozen
+(6 of 6, logic let go, the two new registers on the clock tree excepted), structure, crossings,
+placement, routing, antennas, grid, IR drop, power, gate-level simulation, mutants (29 of 30 and
+19 of 20; survivors 31 and 107), coverage, DRC with the density rules (0 markers; the kit's extra
+rules are left out of a release run) and LVS. The record failed on one figure:
+
+.. code-block:: text
+
+   FAIL  record       23 of 24 items passed, 0 s
+           fail excepted_endpoints: 15038, recorded as 15036 (within 0.02)
+
+The patch's new paths put two more endpoints under the constraints' exceptions; which exception
+covers each was not traced. S12g renewed the figure, and the base revision's run on 0.1.4 after it
+passed the record (24 of 24) and gave SIGNOFF PASS. The base revision was not judged whole on 0.1.3
+in this run set.
+
+S12g: ``signoff run signoff/CONFIG.toml -D cells=CELLS --only exceptions --record -j 3``, the four
+started 90 s apart, renewed ``excepted_endpoints`` in ``runs/signoff.csv``. Exceptions passed 3 of 3 in each (18 to 19 min
+per run); each wrote 12 exceptions, a largest bound of 6.4 ns and 15,038 excepted endpoints.
+
 Release 1.2 judged in its own folder (S12f)
 -------------------------------------------
 

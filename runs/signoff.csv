@@ -30,7 +30,7 @@ hsu_150-0.1.3,cell_area_um2,2.08057e+06
 hsu_150-0.1.3,core_area_um2,6.6574e+06
 hsu_150-0.1.3,die_area_um2,6.71974e+06
 hsu_150-0.1.3,eco_cells_touched,70
-hsu_150-0.1.3,excepted_endpoints,15036
+hsu_150-0.1.3,excepted_endpoints,15038
 hsu_150-0.1.3,exceptions,12
 hsu_150-0.1.3,hold_slack_ns,0.095481
 hsu_150-0.1.3,max_delays_ns,6.4
@@ -52,7 +52,7 @@ hsu_150-0.1.4,cell_area_um2,2.08057e+06
 hsu_150-0.1.4,core_area_um2,6.6574e+06
 hsu_150-0.1.4,die_area_um2,6.71974e+06
 hsu_150-0.1.4,eco_cells_touched,70
-hsu_150-0.1.4,excepted_endpoints,15036
+hsu_150-0.1.4,excepted_endpoints,15038
 hsu_150-0.1.4,exceptions,12
 hsu_150-0.1.4,hold_slack_ns,0.008807
 hsu_150-0.1.4,max_delays_ns,6.4
@@ -95,7 +95,7 @@ hsu_156-0.1.3,cell_area_um2,2.08213e+06
 hsu_156-0.1.3,core_area_um2,6.6574e+06
 hsu_156-0.1.3,die_area_um2,6.71974e+06
 hsu_156-0.1.3,eco_cells_touched,476
-hsu_156-0.1.3,excepted_endpoints,15036
+hsu_156-0.1.3,excepted_endpoints,15038
 hsu_156-0.1.3,exceptions,12
 hsu_156-0.1.3,hold_slack_ns,0.09542
 hsu_156-0.1.3,max_delays_ns,6.4
@@ -117,7 +117,7 @@ hsu_156-0.1.4,cell_area_um2,2.08213e+06
 hsu_156-0.1.4,core_area_um2,6.6574e+06
 hsu_156-0.1.4,die_area_um2,6.71974e+06
 hsu_156-0.1.4,eco_cells_touched,476
-hsu_156-0.1.4,excepted_endpoints,15036
+hsu_156-0.1.4,excepted_endpoints,15038
 hsu_156-0.1.4,exceptions,12
 hsu_156-0.1.4,hold_slack_ns,0.013294
 hsu_156-0.1.4,max_delays_ns,6.4

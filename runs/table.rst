@@ -469,3 +469,27 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - frozen, slack
      - PARTIAL, 2 passed
      - S12
+   * - S12e
+     - 87f5cdf, raised patch with fill, ``--release``
+     - hsu_156, 0.1.4
+     - all
+     - FAIL, 30 passed; record failed on excepted endpoints alone
+     - S12
+   * - S12e
+     - 87f5cdf, raised patch with fill, ``--release``
+     - hsu_156, 0.1.3
+     - all
+     - FAIL, 30 passed; record failed on excepted endpoints alone
+     - S12
+   * - S12g
+     - 87f5cdf, patches, ``--record``
+     - hsu_150 and hsu_156, both libraries
+     - exceptions (four runs)
+     - PARTIAL, passed; renewed excepted_endpoints
+     - S12
+   * - S12e
+     - 87f5cdf, base patch with fill, ``--release``, after S12g
+     - hsu_150, 0.1.4
+     - all
+     - SIGNOFF PASS, 31 passed
+     - S12
