@@ -861,11 +861,7 @@ package hsu_model;
       end
       seen_before = all_seen ? cycle + 2 : cycle - event_slack;
       target = next_line(seen_before, passed);
-      if (target == null || target.bar != bar) begin
-        target = null;
-        return FIRE_DROPPED_OUTCOME;
-      end
-      return FIRE_HELD_OUTCOME;
+      return held_for_bar(bar, target);
     endfunction
 
     // Outcome of a fire that sees exactly the line starts and discards sampled up to its own edge
@@ -875,6 +871,11 @@ package hsu_model;
       target = null;
       if (held != null) return FIRE_DROPPED_OUTCOME;
       target = next_line(cycle + 1, null);
+      return held_for_bar(bar, target);
+    endfunction
+
+    // Hold a fire for the next line only if that line belongs to the fire's bar
+    function fire_outcome_t held_for_bar(int bar, inout line_record target);
       if (target == null || target.bar != bar) begin
         target = null;
         return FIRE_DROPPED_OUTCOME;

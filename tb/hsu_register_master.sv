@@ -50,24 +50,22 @@ module hsu_register_master (
     reg_wdata = '0;
   end
 
+  // Drop the request in progress
+  task automatic drop_request();
+    reg_req = 1'b0;
+    dropped = 1;
+    if (open && open_write) board.write_dropped($realtime);
+    open = 0;
+  endtask
+
   // Drop the request when the port reset resets the master too
   always @(negedge reg_rst_n) begin
-    if (resets_with_port && reg_req) begin
-      reg_req = 1'b0;
-      dropped = 1;
-      if (open && open_write) board.write_dropped($realtime);
-      open = 0;
-    end
+    if (resets_with_port && reg_req) drop_request();
   end
 
   // Drop the request at a core reset when asked to, so that a write cut by it is not taken again
   always @(negedge core_rst_n) begin
-    if (drops_on_core_reset && reg_req) begin
-      reg_req = 1'b0;
-      dropped = 1;
-      if (open && open_write) board.write_dropped($realtime);
-      open = 0;
-    end
+    if (drops_on_core_reset && reg_req) drop_request();
   end
 
   // Take a request still held after a reset as a new one
