@@ -147,6 +147,15 @@ rules are left out of a release run) and LVS. The record failed on one figure:
    FAIL  record       23 of 24 items passed, 0 s
            fail excepted_endpoints: 15038, recorded as 15036 (within 0.02)
 
+The end of the base revision's run on 0.1.4, after S12g:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 1652 s
+   PASS  drc          3 of 3 items passed, 2209 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS hsu_150-0.1.4: 31 passed; not applicable: rebuilt, levels, faults
+
 The patch's new paths put two more endpoints under the constraints' exceptions; which exception
 covers each was not traced. S12g renewed the figure, and the base revision's run on 0.1.4 after it
 passed the record (24 of 24) and gave SIGNOFF PASS. The base revision was not judged whole on 0.1.3
