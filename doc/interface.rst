@@ -56,7 +56,7 @@ current row belongs to line nozzle ``b(k) + i``. For a nozzle ``x`` that head
 * inside the region, covered by one head only: that head prints it.
 
 "Prints it" means the head port carries the nozzle's drop code; otherwise the
-port carries 0 for that nozzle. Every line nozzle from 0 to 63,551 is
+port carries 0 for that nozzle. Every line nozzle that some head covers is
 therefore printed by exactly one head. Head 0 has no left seam and head 31 no
 right seam.
 
@@ -203,7 +203,9 @@ Line errors
 
 A line is discarded when ras_tlast comes before beat 497 (short), when beat
 497 comes without ras_tlast (long), or when ras_tuser changes within the line
-(bar change). ras_tready then stays high for the rest of the line, up to and
+(bar change). A line is discarded at the beat that shows the error: an early
+ras_tlast, beat 497 without ras_tlast, or a beat whose ras_tuser differs from
+the first. ras_tready then stays high for the rest of the line, up to and
 including its ras_tlast, and the discarded line is never printed. Nothing is
 written past beat 497, so the other half is never touched. A discarded line
 sets ``STATUS.LINE_ERR`` and adds one to ``LINE_ERR_COUNT``, once per line.
@@ -230,7 +232,9 @@ low while core_rst_n is asserted.
 Fire triggers
 -------------
 
-Each cycle in which hd_fire[B] is high is one fire for bar B. Lines are
+Each cycle in which hd_fire[B] is high is one fire for bar B. hd_fire is
+ignored while core_rst_n is low and, when core_rst_n rises between two rising
+edges of core_clk, at the first two rising edges that follow. Lines are
 released in the order in which their first beats were accepted. The next line
 is the oldest line that has started to arrive, has not been discarded and has
 not been released. A fire is handled in the cycle after it is sampled:
@@ -247,7 +251,9 @@ not been released. A fire is handled in the cycle after it is sampled:
    * - No next line, or the next line belongs to the other bar
      - The fire is dropped.
    * - Both bits of hd_fire high in one cycle
-     - Each is handled as above, bar 0 first.
+     - Each is handled as above, bar 0 first. Bar 1's fire is dropped when
+       bar 0's fire is held in that cycle, even when it releases its line at
+       once.
    * - The line of a held fire is discarded
      - The held fire is cancelled and counted as dropped.
 
@@ -292,8 +298,9 @@ The register port is a four-phase request/acknowledge port on reg_clk:
 3. The master lowers reg_req. The block lowers reg_ack, and the master may
    raise reg_req again once reg_ack is low.
 
-An access takes 5 to 11 reg_clk cycles from reg_req to reg_ack. A tile write
-takes longer when row fetches are using the tile memories. reg_rdata is 0
+An access takes 5 to 11 reg_clk cycles, counting the cycle in which reg_req
+rises and the one in which reg_ack rises. A tile write can take up to 31
+core_clk cycles longer, while a row fetch reads its tile. reg_rdata is 0
 after reg_rst_n and after core_rst_n.
 
 Register map
@@ -368,7 +375,9 @@ ignores writes and is acknowledged. Fields not listed read 0.
 Every RW register is 0 after core reset. The ``STATUS`` read-only bits show:
 HALF_FULL[i], half i holds a complete line that is not yet read out;
 PRINTING, a released line is being read out; FIRE_HELD, a fire is held.
-Tile contents are not changed by any reset.
+Tile contents are not changed by any reset. After core reset the first good
+line goes to half 0, and each later good line to the other half from the one
+before; a discarded line leaves its half to the next line.
 
 ``FIRE_DROP_COUNT`` takes at most one dropped fire of each bar in a cycle.
 Two drops of one bar come in one cycle only when a held fire of that bar is
@@ -378,7 +387,9 @@ drop. A bar holds its next fire in such a cycle, so at most one drop of each
 bar waits and every drop is counted. A write to ``FIRE_DROP_COUNT`` sets
 each bar's count to 1 if the bar counts a drop in the write's cycle and to 0
 otherwise. A drop still waiting is counted after the write, although it came
-before it.
+before it. A write to LINE_ERR_COUNT likewise sets it to 1 if a line is
+discarded in the write's cycle and to 0 otherwise. A STATUS bit written with 1
+in the cycle of its event stays set.
 
 Configuration and lines
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -444,7 +444,9 @@ No fire held, next line of bar ``B`` ready      Releases the line at once
 No fire held, next line of bar ``B`` not ready  Held until the line is ready, ``LATE_FIRE[B]`` set
 A fire is already held                          Dropped
 No next line, or next line of the other bar     Dropped
-Both bits high in one cycle                     Bar 0 handled first, then bar 1
+Both bits high in one cycle                     Bar 0 handled first, then bar 1. Bar 1 is
+                                                dropped when bar 0's fire is held in that
+                                                cycle, even when it releases its line at once
 Held fire whose line is then discarded          Cancelled and counted as dropped
 ==============================================  ==================================================
 
