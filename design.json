@@ -77,7 +77,8 @@
       "+test=resets +seed=8",
       "+test=reset_min +seed=9",
       "+test=mask_rows +seed=10",
-      "+test=reset_tiles +seed=11"
+      "+test=reset_tiles +seed=11",
+      "+test=tile_write_reset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

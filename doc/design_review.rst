@@ -193,8 +193,9 @@ Review of the released RTL
 
 A reading of release 1.2's RTL, model and testbench against the Lourmarin-HSU
 interface specification (Register map, Resets, Raster input and the fire
-outcomes) gave the three rows below. H1 changed the RTL and both released
-layouts by a functional ECO (release 1.3). H2 and H3 changed the
+outcomes) gave rows H1 to H3 below, and a later case of a tile write held
+through a core reset gave H4. H1 and H4 changed the RTL, and a functional ECO
+carries both into the two released layouts. H2 and H3 changed the
 specification only.
 
 .. list-table::
@@ -210,18 +211,23 @@ specification only.
      - A core reset that falls within the setup or hold window of a unit
        clock edge during a tile write cleared ``u_mask.enable[t]``,
        ``write_flag[t]`` and ``unit_enable`` at once through the reset
-       synchronizer. The tile memory's controls could then move inside its
-       window, or the unit clock gate cut a short pulse, and leave the row
-       part old and part new. Zero-delay simulation cannot show it.
+       synchronizer, and asynchronously cleared registers such as
+       ``tile_write_req`` moved their data inputs in the same window. The
+       tile memory's controls could then move inside its window, or the unit
+       clock gate cut a short pulse, and leave the row part old and part new.
+       Zero-delay simulation cannot show it.
      - serious
-     - Those registers have no asynchronous clear. They are cleared
-       synchronously by ``core_edge_clear``, which two more core_clk
-       registers derive from the synchronized reset, and the unit clock runs
-       while it is high. The specification states how a tile write in
-       progress ends.
-     - check-memory-resets (fails on release 1.2's netlists, passes on the
-       synthesis and both patched layouts), reset_tiles, sign-off timing of
-       the patched layouts
+     - Those registers have no asynchronous clear, and the fix covers the
+       data inputs of the pin registers and of the gate's enable register
+       too. Every register that feeds them through logic takes the core
+       reset at a clock edge, by ``core_edge_clear``, which two more
+       core_clk registers derive from the synchronized reset, or has no
+       reset. The unit clock runs while the clear is high. The specification
+       states how a tile write in progress ends.
+     - check-memory-resets, which follows both the clear pins and those data
+       inputs (fails on release 1.2's netlists, passes on the synthesis and
+       both patched netlists), reset_tiles, sign-off timing of the patched
+       layouts
    * - H2
      - With both halves full and hd_ready high, the last head port accepts
        its 256th beat at edge Y and a raster beat offered from Y+1 is first
@@ -247,3 +253,11 @@ specification only.
        unchanged.
      - fires (hd_fire held high across six cancellations, and a clear with
        a drop waiting, both against the model)
+   * - H4
+     - A TILE_WRITE held through a core reset (before or after its reg_ack)
+       is performed again after the reset with TILE_DATA cleared, and zeroes
+       the row.
+     - serious
+     - TILE_DATA_LO and TILE_DATA_HI have no reset and are kept through
+       every reset.
+     - testbench run tile_write_reset

@@ -372,12 +372,15 @@ ignores writes and is acknowledged. Fields not listed read 0.
      - RW
      - as SEAM[0][k]
 
-Every RW register is 0 after core reset. The ``STATUS`` read-only bits show:
+Every RW register other than TILE_DATA_LO and TILE_DATA_HI is 0 after core
+reset. TILE_DATA_LO and TILE_DATA_HI keep their value through every reset and
+are undefined after power-up until written. Tile contents are not changed by
+any reset. The ``STATUS`` read-only bits show:
 HALF_FULL[i], half i holds a complete line that is not yet read out;
 PRINTING, a released line is being read out; FIRE_HELD, a fire is held.
-Tile contents are not changed by any reset. After core reset the first good
-line goes to half 0, and each later good line to the other half from the one
-before; a discarded line leaves its half to the next line.
+After core reset the first good line goes to half 0, and each later good line
+to the other half from the one before; a discarded line leaves its half to
+the next line.
 
 ``FIRE_DROP_COUNT`` takes at most one dropped fire of each bar in a cycle.
 Two drops of one bar come in one cycle only when a held fire of that bar is
@@ -427,8 +430,8 @@ reset pins drive the registers directly.
      - Effect
    * - core_rst_n alone
      - Clears the whole core domain: both buffer halves are empty, any line in
-       progress, held fire and readout are dropped, lanes are idle, every
-       register reads its reset value. ras_tready, hd_valid and reg_ack are
+       progress, held fire and readout are dropped, lanes are idle, the
+       registers take their reset values. ras_tready, hd_valid and reg_ack are
        low while it is asserted. An access in progress is dropped. Tile
        contents are kept.
    * - reg_rst_n alone
@@ -438,22 +441,27 @@ reset pins drive the registers directly.
    * - both
      - As core_rst_n.
 
-A write that was dropped by a reset before its reg_ack rose has either taken
-effect in full or not at all; it never changes some bits of a register and not
-others, and a tile row is either written whole or left as it was. After either
-reset ends, a reg_req that is still high is taken as a new request: it is
-performed and acknowledged. A request may be raised in the first reg_clk
-cycle after a reset ends; it is performed once both synchronizers have
-released.
+A write that a reset drops before its reg_ack rises has taken effect in full
+or not at all, and never changes some bits of a register and not others.
+After either reset ends, a reg_req that is still high is taken as a new
+request, which is performed and acknowledged. You may raise a request in the
+first reg_clk cycle after a reset ends. A request raised or held at a reset's
+end is performed once both synchronizers have released and the core side of
+the handshake has left its clear.
 
-A core reset never changes the tile memories. The registers at their pins
-and the enable of the clock gate that clocks them change only at rising
-edges of core_clk, in every reset case. They take the core reset
-synchronously, at the third or fourth rising edge after core_rst_n falls,
-and are released with the rest of the core. A tile write whose row has
-already been handed to its memory when core_rst_n falls is written whole at
-the next edge. Any other tile write in progress is dropped and its reg_ack
-never rises. A row fetch cut off by the reset changes no row.
+Every register whose output reaches, through logic, the pin registers of the
+tile memories or the enable register of their clock gate takes the core reset
+only at a rising edge of core_clk, or has no reset. The core side of the
+handshake is among them. These registers clear at the third or fourth rising
+edge after core_rst_n falls, and they leave the clear two core_clk cycles
+after the rest of the core domain. Until the clear reaches it, a tile write
+in progress keeps running, so it is either handed to its memory and written
+whole, or dropped. No row is written in part, no other row changes, and the
+write is not acknowledged. If you still hold reg_req high when the resets
+end, the write is performed again from the kept TILE_DATA, and the row holds
+the data you wrote. This also holds for a TILE_WRITE whose reg_ack had
+already risen, if you held reg_req through the reset. A row fetch cut off by
+the reset changes no row.
 
 Scan and test
 -------------

@@ -493,8 +493,8 @@ lets a write that has started finish whole.
 Reset                   Effect
 ======================  ==============================================================
 ``core_rst_n`` alone    The core domain is cleared. Both halves are empty, and the lines in
-                        progress, a held fire and the readout are dropped. Every register
-                        takes its reset value and the tiles are kept. ``ras_tready``,
+                        progress, a held fire and the readout are dropped. The registers
+                        take their reset values and the tiles are kept. ``ras_tready``,
                         ``hd_valid`` and ``reg_ack`` are low while it is asserted, and an
                         access in progress is dropped.
 ``reg_rst_n`` alone     The front end and the core half of the handshake are cleared.
@@ -507,18 +507,25 @@ A write dropped by either reset has taken effect whole or not at all. A
 ``reg_req`` still high when the reset ends is taken as a new request.
 
 The tile memories keep their contents through every reset, so nothing at
-their pins may move between clock edges. The registers that drive their
-enable and write pins (``u_mask.enable[t]``, ``u_mask.write_flag[t]``) and
-the enable of the mask unit's clock gate (``u_mask.unit_enable``) therefore
-have no asynchronous clear. They are cleared synchronously by
-``core_edge_clear``, which ``hsu_reset`` derives from the synchronized core
-reset through two more core_clk registers. It rises two edges after the
-synchronized reset falls and falls with it, so its assertion and its release
-are both timed paths. While it is high the mask unit's clock runs, so that
-the memory controls fall at a unit clock edge. In test_mode the reset pin
-drives ``core_edge_clear`` directly. Address and write data registers have
-no reset. The line-buffer memories keep the asynchronous clear, since a core
-reset discards their lines.
+their pins may move between clock edges. Every register whose output
+reaches, through logic, the registers at their pins or the enable of the
+mask unit's clock gate (``u_mask.unit_enable``) therefore has no
+asynchronous clear. That covers the whole mask unit, the core half of the
+register handshake with ``tile_write_req`` and the acknowledge, the
+snapshot's valid flag and the row fetch start. Those that need a reset value
+are cleared synchronously by ``core_edge_clear``. The rest have no reset,
+among them the register file's gate enable, TILE_DATA_LO and TILE_DATA_HI.
+``hsu_reset`` derives ``core_edge_clear`` from the synchronized core reset
+through two more core_clk registers. It rises two edges after the
+synchronized reset falls and falls two edges after it rises, so its
+assertion and its release are both timed paths, and this part of the core
+leaves reset two cycles after the rest. While it is high the mask unit's
+clock runs, so that the memory controls fall at a unit clock edge. In
+test_mode the reset pin drives ``core_edge_clear`` directly. A tile write in
+progress at a core reset is therefore written whole or dropped, and is not
+acknowledged. A ``reg_req`` held through the reset performs it again from
+the kept TILE_DATA. The line-buffer memories keep the asynchronous clear,
+since a core reset discards their lines.
 
 Each reset must be held for at least 4 cycles of core_clk and 4 cycles of
 reg_clk, which is 80 ns at the functional clocks. A pulse of 4 periods

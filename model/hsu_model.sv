@@ -61,6 +61,10 @@ package hsu_model;
         || (address >= ADDR_SEAM + 10'd32 && address < ADDR_SEAM + 10'd63);
   endfunction
 
+  function automatic bit is_tile_data(bit [9:0] address);
+    return address == ADDR_TILE_DATA_LO || address == ADDR_TILE_DATA_HI;
+  endfunction
+
   function automatic word_t config_mask(bit [9:0] address);
     if (address == ADDR_WEB || address == ADDR_WEB + 10'd1) return WEB_MASK;
     if (address >= ADDR_HEAD && address < ADDR_HEAD + 10'd64) return HEAD_MASK;
@@ -285,6 +289,7 @@ package hsu_model;
   class tile_store;
     realtime request_ns;
     realtime ack_ns;
+    bit defined;
     row_t values[$];
   endclass
 
@@ -305,6 +310,7 @@ package hsu_model;
     value_timeline printing;
     value_timeline fire_held;
     row_history rows[int];
+    realtime tile_data_defined_ns[2];
     realtime event_ns[$];
     int event_field[$];
     realtime status_lag_ns;
@@ -338,11 +344,13 @@ package hsu_model;
       half_full = new(0);
       printing = new(0);
       fire_held = new(0);
+      tile_data_defined_ns = '{NEVER, NEVER};
     endfunction
 
     // Clear the core domain
+    // TILE_DATA_LO and TILE_DATA_HI keep their value through every reset.
     function void core_reset(realtime time_ns);
-      foreach (config_field[a]) config_field[a].set_one(time_ns, 0);
+      foreach (config_field[a]) if (!is_tile_data(10'(a))) config_field[a].set_one(time_ns, 0);
       foreach (line_count[i]) line_count[i].set_one(time_ns, 0);
       foreach (sticky[i]) sticky[i].set_one(time_ns, 0);
       foreach (counter[i]) counter[i].set_one(time_ns, 0);
@@ -498,6 +506,7 @@ package hsu_model;
         open_store = new;
         open_store.request_ns = time_ns;
         open_store.ack_ns = NEVER;
+        open_store.defined = tile_data_defined_ns[0] < NEVER && tile_data_defined_ns[1] < NEVER;
         foreach (high[h]) foreach (low[l]) open_store.values.push_back({high[h], low[l]});
         if (!rows.exists(index)) rows[index] = new;
         rows[index].stores.push_back(open_store);
@@ -511,6 +520,8 @@ package hsu_model;
       write_open = 0;
       if (is_config_register(write_address)) begin
         config_field[write_address].set_one(time_ns, write_data & config_mask(write_address));
+        if (is_tile_data(write_address) && tile_data_defined_ns[write_address[0]] == NEVER)
+          tile_data_defined_ns[write_address[0]] = time_ns;
       end else if (write_address == ADDR_LINE_COUNT) begin
         for (int b = 0; b < 2; b++) begin
           values.delete();
@@ -559,6 +570,7 @@ package hsu_model;
     endfunction
 
     // Rows a seam may see for a line
+    // A row stored before both TILE_DATA registers were first written is not known.
     function void row_candidates(int tile, int row, realtime last_beat_ns, realtime release_ns,
                                  output row_t candidates[$], output bit known);
       int index;
@@ -572,9 +584,13 @@ package hsu_model;
         if (rows[index].stores[i].ack_ns < last_beat_ns) base = i;
       known = base >= 0;
       if (!known) return;
+      known = rows[index].stores[base].defined;
       candidates = rows[index].stores[base].values;
-      for (int i = base + 1; i < rows[index].stores.size(); i++)
-        if (rows[index].stores[i].request_ns <= release_ns) candidates = {candidates, rows[index].stores[i].values};
+      for (int i = base + 1; i < rows[index].stores.size(); i++) begin
+        if (rows[index].stores[i].request_ns > release_ns) continue;
+        candidates = {candidates, rows[index].stores[i].values};
+        if (!rows[index].stores[i].defined) known = 0;
+      end
     endfunction
 
 
@@ -669,6 +685,9 @@ package hsu_model;
           if (!field_allows(line_count[b], start_ns, ack_ns, word_t'(value[8 * b +: 8]), expected))
             return $sformatf("LINE_COUNT bar %0d reads %0d, expected %s", b, value[8 * b +: 8], expected);
         if (value[31:16] != 0) return $sformatf("LINE_COUNT reads 0x%08h with unlisted bits set", value);
+      end else if (is_tile_data(address) && request_ns < tile_data_defined_ns[address[0]]) begin
+        // Accept any value of tile data not yet written since power-up
+        return "";
       end else if (is_config_register(address)) begin
         if (!field_allows(config_field[address], request_ns, ack_ns, value, expected))
           return $sformatf("register 0x%03h reads 0x%08h, expected %s", address, value, expected);

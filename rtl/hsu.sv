@@ -99,6 +99,7 @@ module hsu #(
   regs u_regs (
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
+    .core_edge_clear (core_edge_clear),
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_reset_n),
     .reg_port_clear  (reg_port_clear),
@@ -195,6 +196,7 @@ module hsu #(
   ) u_readout (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .edge_clear       (core_edge_clear),
     .scan_en          (scan_en),
     .line_start       (line_start),
     .line_start_bar   (line_start_bar),

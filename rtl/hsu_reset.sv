@@ -25,17 +25,18 @@ module hsu_reset (
   );
 
   // Core reset taken at a core clock edge
-  // Registers at the pins of the tile memories, whose contents outlive every reset, are cleared
-  // synchronously by this level, so that a core reset never moves those pins between clock edges. It
-  // rises two edges after core_reset_n falls and falls with core_reset_n. In test_mode the reset pin
-  // clears them at the next edge.
+  // Every register whose output reaches the tile memories' pins, or the enable of the clock gate that
+  // clocks them, is cleared synchronously by this level, so that a core reset never moves those pins
+  // between clock edges. It is core_reset_n passed through two registers without reset: it rises two
+  // edges after core_reset_n falls and falls two edges after core_reset_n rises. In test_mode it
+  // follows the reset pin.
   logic [1:0] core_seen_n;
 
   always_ff @(posedge core_clk) begin
     core_seen_n <= {core_seen_n[0], core_reset_n};
   end
 
-  assign core_edge_clear = ~core_reset_n & (test_mode | ~core_seen_n[1]);
+  assign core_edge_clear = test_mode ? ~core_reset_n : ~core_seen_n[1];
 
   // Register port reset in the register port domain
   hsu_reset_sync u_reg_sync (

@@ -61,8 +61,9 @@ module mask (
               | write_issued | tile_write_done;
 
   // Keep the unit clocked through a synchronous clear
-  // The gate's enable and the registers at the memory pins take the core reset only at a clock edge.
-  // The unit clock runs while the clear is held, so that the memory controls fall at a unit edge.
+  // The unit has no asynchronous reset. Its registers, the gate's enable and the registers at the
+  // memory pins take the core reset only at a clock edge, so that no input of the memory pins moves
+  // between edges. The unit clock runs while the clear is held.
   always_ff @(posedge clk) begin
     unit_enable <= edge_clear | snap_valid | tile_write_req | busy;
   end
@@ -83,13 +84,17 @@ module mask (
   assign issue_tile   = tile_choices[2*issue_seam +: 2];
   assign issue_row    = row_choices[8*issue_seam +: 8];
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge unit_clk) begin
+    if (edge_clear) begin
       fetching <= 1'b0;
-      seam     <= 5'd0;
     end else if (issue) begin
       fetching <= issue_seam != LastSeam;
-      seam     <= issue_seam + 5'd1;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (issue) begin
+      seam <= issue_seam + 5'd1;
     end
   end
 
@@ -97,8 +102,8 @@ module mask (
   assign write_take = tile_write_req & ~write_issued & ~tile_write_done
                     & ~(issue & (issue_tile == tile_write_tile));
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge unit_clk) begin
+    if (edge_clear) begin
       write_issued    <= 1'b0;
       tile_write_done <= 1'b0;
     end else begin
@@ -146,21 +151,20 @@ module mask (
   end
 
   // Follow each row through the memory
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge unit_clk) begin
+    if (edge_clear) begin
       read_valid    <= 1'b0;
       memory_valid  <= 1'b0;
-      select        <= 4'd0;
       capture_valid <= 1'b0;
     end else begin
       read_valid    <= issue;
       memory_valid  <= read_valid;
-      select        <= enable & ~write_flag;
       capture_valid <= memory_valid;
     end
   end
 
   always_ff @(posedge unit_clk) begin
+    select       <= enable & ~write_flag;
     read_seam    <= issue_seam;
     read_pair    <= issue_tile[1];
     memory_seam  <= read_seam;
@@ -176,19 +180,18 @@ module mask (
   end
 
   // Drive the mask bus
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge unit_clk) begin
+    if (edge_clear) begin
       mask_valid      <= 1'b0;
-      mask_seam       <= 5'd0;
       rows_fetch_done <= 1'b0;
     end else begin
       mask_valid      <= capture_valid;
-      mask_seam       <= capture_seam;
       rows_fetch_done <= mask_valid & (mask_seam == LastSeam);
     end
   end
 
   always_ff @(posedge unit_clk) begin
+    mask_seam <= capture_seam;
     mask_data <= capture_pair ? capture[1] : capture[0];
   end
 

@@ -3,6 +3,7 @@
 module read_control (
   input  logic clk,
   input  logic rst_n,
+  input  logic edge_clear,
   input  logic line_start,
   input  logic line_start_bar,
   input  logic line_done,
@@ -127,10 +128,8 @@ module read_control (
       rows_started <= 1'b0;
       rows_finished <= 1'b0;
       snapshot_released <= 1'b0;
-      rows_fetch_start <= 1'b0;
       snap_release <= 1'b0;
     end else begin
-      rows_fetch_start <= rows_go;
       snap_release <= release_snapshot;
       if (release_lanes) begin
         next_busy <= 1'b0;
@@ -159,6 +158,17 @@ module read_control (
           snapshot_released <= 1'b1;
         end
       end
+    end
+  end
+
+  // Start the row fetch at a clock edge
+  // The start pulse drives the tile memories' pins through the mask unit, so it takes the core reset
+  // synchronously, as the mask unit does.
+  always_ff @(posedge clk) begin
+    if (edge_clear) begin
+      rows_fetch_start <= 1'b0;
+    end else begin
+      rows_fetch_start <= rows_go;
     end
   end
 

@@ -5,6 +5,7 @@ module readout #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         edge_clear,
   input  logic         scan_en,
   input  logic         line_start,
   input  logic         line_start_bar,
@@ -107,6 +108,7 @@ module readout #(
   read_control u_control (
     .clk             (clk),
     .rst_n           (rst_n),
+    .edge_clear      (edge_clear),
     .line_start      (line_start),
     .line_start_bar  (line_start_bar),
     .line_done       (line_done),

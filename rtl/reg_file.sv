@@ -3,6 +3,7 @@
 module reg_file (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         edge_clear,
   input  logic         scan_en,
   input  logic         clear,
   input  logic         request,
@@ -91,9 +92,11 @@ module reg_file (
 
   // Step the handshake
   // A register port reset clears this side synchronously. A tile write that was handed to the mask
-  // unit is left to finish, so that its row is written whole, but it is not acknowledged.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // unit is left to finish, so that its row is written whole, but it is not acknowledged. The core
+  // reset clears it at a clock edge too, since tile_write_req drives the tile memories' pins through
+  // the mask unit.
+  always_ff @(posedge clk) begin
+    if (edge_clear) begin
       state          <= Idle;
       abandoned      <= 1'b0;
       acknowledge    <= 1'b0;
@@ -141,18 +144,12 @@ module reg_file (
   end
 
   // Open the register file clock for an access or a snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      regfile_enable <= 1'b0;
-      take_snapshot  <= 1'b0;
-    end else begin
-      regfile_enable <= start_access | line_done;
-      take_snapshot  <= line_done;
-    end
-  end
-
+  // No reset, since the gate clocks the tile write's registers and a clear between edges could cut a
+  // short pulse on its clock.
   always_ff @(posedge clk) begin
-    take_bar <= line_done_bar;
+    regfile_enable <= start_access | line_done;
+    take_snapshot  <= line_done;
+    take_bar       <= line_done_bar;
   end
 
   hsu_clock_gate u_regfile_gate (
@@ -175,20 +172,12 @@ module reg_file (
           seam_phase[b][k] <= 8'd0;
         end
       end
-      tile_data_low  <= 32'd0;
-      tile_data_high <= 32'd0;
     end else if (write_strobe) begin
       if (access_address == AddrWeb0) begin
         web[0] <= access_data[11:0];
       end
       if (access_address == AddrWeb1) begin
         web[1] <= access_data[11:0];
-      end
-      if (access_address == AddrTileDataLow) begin
-        tile_data_low <= access_data;
-      end
-      if (access_address == AddrTileDataHigh) begin
-        tile_data_high <= access_data;
       end
       if (head_select) begin
         head[bank][index] <= access_data[4:0];
@@ -199,6 +188,17 @@ module reg_file (
           seam_phase[bank][k] <= access_data[15:8];
         end
       end
+    end
+  end
+
+  // Keep the tile data through every reset
+  // A tile write cut by a reset is performed again once the reset ends, from the same TILE_DATA.
+  always_ff @(posedge regfile_clk) begin
+    if (write_strobe && access_address == AddrTileDataLow) begin
+      tile_data_low <= access_data;
+    end
+    if (write_strobe && access_address == AddrTileDataHigh) begin
+      tile_data_high <= access_data;
     end
   end
 
@@ -222,14 +222,20 @@ module reg_file (
       snap_bar  <= 1'b0;
       snap_web  <= 12'd0;
       snap_head <= 160'd0;
-      snap_tile <= 62'd0;
-      snap_row  <= 248'd0;
     end else if (take_snapshot) begin
       snap_bar <= take_bar;
       snap_web <= web[take_bar];
       for (int h = 0; h < 32; h++) begin
         snap_head[5*h +: 5] <= head[take_bar][h];
       end
+    end
+  end
+
+  // Sample the rows and tiles for the mask unit
+  // These drive the tile memories' pins, so they have no reset. They are read only under a valid
+  // snapshot.
+  always_ff @(posedge regfile_clk) begin
+    if (take_snapshot) begin
       for (int k = 0; k < 31; k++) begin
         snap_tile[2*k +: 2] <= seam_tile[take_bar][k];
         snap_row[8*k +: 8]  <= line_count[take_bar] + seam_phase[take_bar][k];
@@ -238,8 +244,8 @@ module reg_file (
   end
 
   // Hold the snapshot until the read side releases it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (edge_clear) begin
       snap_valid <= 1'b0;
     end else if (take_snapshot) begin
       snap_valid <= 1'b1;
@@ -249,11 +255,9 @@ module reg_file (
   end
 
   // Latch the row and tile of a tile write
-  always_ff @(posedge regfile_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tile_write_tile <= 2'd0;
-      tile_write_row  <= 8'd0;
-    end else if (write_strobe && access_address == AddrTileWrite) begin
+  // No reset, as for the tile data. They are read only while tile_write_req is high.
+  always_ff @(posedge regfile_clk) begin
+    if (write_strobe && access_address == AddrTileWrite) begin
       tile_write_tile <= access_data[9:8];
       tile_write_row  <= access_data[7:0];
     end

@@ -3,6 +3,7 @@
 module regs (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_edge_clear,
   input  logic         reg_clk,
   input  logic         reg_rst_n,
   input  logic         reg_port_clear,
@@ -82,6 +83,7 @@ module regs (
   reg_file u_file (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .edge_clear      (core_edge_clear),
     .scan_en         (scan_en),
     .clear           (reg_port_clear),
     .request         (request_core),

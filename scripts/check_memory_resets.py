@@ -158,6 +158,7 @@ class Cell:
         self.functions = {}
         self.clocks = []
         self.asynchronous = []
+        self.data = []
         self.enables = []
         self.tests = []
         self.problem = None
@@ -256,6 +257,11 @@ def classify(library, group):
             for name in compile_expression(source)[0]:
                 if name not in cell.clocks:
                     cell.clocks.append(name)
+            data = state.attributes.get("next_state") or state.attributes.get("data_in")
+            if data is None:
+                cell.problem = "state group without next_state or data_in"
+                return cell
+            cell.data.append(Function(data))
             for kind in ("clear", "preset"):
                 if kind in state.attributes:
                     cell.asynchronous.append((kind, Function(state.attributes[kind])))
@@ -565,6 +571,24 @@ class Walker:
         self.moving[key] = (moving, reasons)
         return self.moving[key]
 
+    # Clear and preset pins of a flop or latch that can assert between edges of the roots
+    def cleared(self, name, roots):
+        moving, reasons = self.moves(name, roots)
+        if not moving:
+            return []
+        return [reason for reason in reasons if reason[0] in ("async", "loop")]
+
+    # Inputs that can still change a register's next state under the case analysis
+    def data_pins(self, name):
+        design = self.design
+        known = design.known_inputs(name)
+        live = []
+        for function in design.cell_of(name).data:
+            for pin in function.under(known)[1]:
+                if pin not in live:
+                    live.append(pin)
+        return live
+
     # Chains from each asynchronous source to a flop
     def chains(self, name, roots, visited=()):
         verdict = self.moving.get((name, roots))
@@ -622,6 +646,7 @@ def group_label(base, pins):
 def check(design, walker, memories, report):
     findings = collections.OrderedDict()
     reached = set()
+    registers = set()
     pin_count = 0
     gate_seen = {}
 
@@ -681,6 +706,7 @@ def check(design, walker, memories, report):
                 for source_kind, source, cells in walker.sources(net):
                     if source_kind == "flop":
                         flops.add(source)
+                        registers.add((source, roots))
                     elif source_kind == "input":
                         inputs.add(source)
                     if record(source_kind, source, cells, f"{display(memory)}.{pin}", roots):
@@ -712,6 +738,7 @@ def check(design, walker, memories, report):
                 for source_kind, source, cells in walker.sources(net):
                     if source_kind == "flop":
                         flops.add(source)
+                        registers.add((source, roots))
                     if record(source_kind, source, cells, f"{display(gate)}.{pin}", roots):
                         bad.add(source)
             verdict = "FAIL" if bad else "pass"
@@ -721,7 +748,7 @@ def check(design, walker, memories, report):
                     f"{len(bad)} moving between edges: {verdict}")
             progress(line)
             report.append("  " + line)
-    return findings, reached, pin_count, gate_seen
+    return findings, reached, pin_count, gate_seen, registers
 
 
 def describe_flops(design, walker, reached, report):
@@ -754,6 +781,171 @@ def describe_flops(design, walker, reached, report):
                 why.append("no clear or preset")
             state = "MOVES between edges" if moving else "changes at clock edges only"
             report.append(f"  {display(name)} ({cell.name}): {state}; {'; '.join(why)}")
+
+
+def register_group(name):
+    return re.sub(r"\[\d+\]", "[*]", display(name))
+
+
+# Data inputs of the registers at the pins
+# Trace every input that can change a register's next state back to the register before it, and no
+# further. A flop or latch there whose clear or preset can assert between edges can move the data
+# input inside the setup window, so that the pins take a write in part.
+def check_data(design, walker, registers, report):
+    groups = collections.OrderedDict()
+    paths = []
+    behind = {}
+    for name, roots in sorted(registers, key=lambda key: (register_group(key[0]), display(key[0]))):
+        group = groups.setdefault(register_group(name), collections.defaultdict(set))
+        group["registers"].add(name)
+        for pin in walker.data_pins(name):
+            group["pins"].add(pin)
+            net = design.net(name, pin)
+            if net is None:
+                raise CheckError(f"{name}: input {pin} is not connected")
+            for source_kind, source, cells in walker.sources(net):
+                group[source_kind].add(source)
+                if source_kind not in ("flop", "latch"):
+                    continue
+                behind.setdefault(source, roots)
+                cleared = walker.cleared(source, roots)
+                if cleared:
+                    group["bad"].add(source)
+                    group["exposed"].add(name)
+                    paths.append((name, pin, source, roots, cleared, cells))
+                elif any(reason[0] == "clock" for reason in walker.moving[(source, roots)][1]):
+                    group["other clock"].add(source)
+
+    report.append("")
+    report.append("Data inputs of the registers at the pins")
+    if not groups:
+        report.append("  none")
+    for label, group in groups.items():
+        reached = [plural(len(group["flop"]), "flop")]
+        for kind, word, many in (("latch", "latch", "latches"), ("gate", "clock gate output", None)):
+            if group[kind]:
+                reached.append(plural(len(group[kind]), word, many))
+        reached += [plural(len(group["input"]), "input"), plural(len(group["macro"]), "memory", "memories")]
+        other = f", {len(group['other clock'])} clocked from another root" if group["other clock"] else ""
+        verdict = "FAIL" if group["bad"] else "pass"
+        pins = "/".join(sorted(group["pins"])) or "none"
+        line = (f"{label}: {plural(len(group['registers']), 'register')}, inputs {pins}, "
+                f"{', '.join(reached[:-1])} and {reached[-1]} reached{other}, {len(group['bad'])} cleared between edges, "
+                f"{plural(len(group['exposed']), 'register')} exposed: {verdict}")
+        progress(line)
+        report.append("  " + line)
+
+    # List what sits behind the data inputs, so that a pass can be read
+    states = collections.OrderedDict()
+    for source in sorted(behind, key=lambda source: (register_group(source), display(source))):
+        state = clear_state(walker, source, behind[source])
+        states.setdefault(register_group(source), collections.Counter())[state] += 1
+    report.append("")
+    report.append("Flops and latches behind the data inputs, by group")
+    if not states:
+        report.append("  none")
+    for label, counts in states.items():
+        report.append(f"  {label}: {plural(sum(counts.values()), 'register')}, "
+                      + ", ".join(f"{count} {state}" for state, count in counts.items()))
+    return paths
+
+
+def clear_state(walker, name, roots):
+    cell = walker.design.cell_of(name)
+    _, reasons = walker.moves(name, roots)
+    kinds = {reason[0] for reason in reasons}
+    if not cell.asynchronous:
+        state = "without clear or preset"
+    elif "held" in kinds:
+        state = "held by their clear or preset"
+    elif kinds & {"async", "loop"}:
+        state = "cleared between edges"
+    elif "steady" in kinds:
+        state = "cleared at clock edges only"
+    else:
+        state = f"with the {' and '.join(kind for kind, _ in cell.asynchronous)} held inactive"
+    return state + (", clocked from another root" if "clock" in kinds else "")
+
+
+def clear_pins(design, source, cleared):
+    return [f"{reason[1]} on {design.net(source, reason[1])}" for reason in cleared if reason[0] == "async"]
+
+
+def bounded(items, limit, noun):
+    items = sorted(items)
+    rest = f" and {plural(len(items) - limit, 'more ' + noun)}" if len(items) > limit else ""
+    return ", ".join(items[:limit]) + rest
+
+
+EXAMPLES = 20
+GROUPS = 40
+
+
+# Summaries by register group and by cleared group, then a few paths
+def report_data_paths(design, walker, paths, report):
+    def section(title, lines):
+        report.append("")
+        report.append(title)
+        progress(title)
+        for line in lines or ["none"]:
+            progress("  " + line)
+            report.append("  " + line)
+
+    targets = collections.OrderedDict()
+    origins = collections.OrderedDict()
+    for path in sorted(paths, key=lambda path: (register_group(path[0]), register_group(path[2]), display(path[0]))):
+        register, pin, source, roots, cleared, cells = path
+        target = targets.setdefault(register_group(register), collections.defaultdict(set))
+        target["registers"].add(register)
+        target["pins"].add(pin)
+        target.setdefault("paths", []).append(path)
+        target.setdefault("origins", collections.OrderedDict()).setdefault(register_group(source), []).append(path)
+        origin = origins.setdefault(register_group(source), collections.defaultdict(set))
+        origin["sources"].add(source)
+        origin["registers"].add(register)
+        origin["clears"].update(clear_pins(design, source, cleared) or ["a loop"])
+        origin.setdefault("first", path)
+
+    # Register groups and the cleared groups behind them
+    lines = []
+    for label, target in targets.items():
+        lines.append(f"{label}.{'/'.join(sorted(target['pins']))}: {plural(len(target['registers']), 'register')}, "
+                     f"{plural(len(target['paths']), 'path')} from {plural(len(target['origins']), 'cleared group')}")
+        listed = list(target["origins"].items())
+        for origin, found in listed[:GROUPS]:
+            lines.append(f"  from {origin}: {plural(len({path[2] for path in found}), 'flop')}, "
+                         f"{plural(len(found), 'path')}")
+        if len(listed) > GROUPS:
+            rest = [path for _, found in listed[GROUPS:] for path in found]
+            lines.append(f"  and {len(listed) - GROUPS} more groups: "
+                         f"{plural(len({path[2] for path in rest}), 'flop')}, {plural(len(rest), 'path')}")
+    section("Flops cleared between edges behind the data inputs, by register group at the pins", lines)
+
+    # Cleared groups with a chain to their clear
+    lines = []
+    for index, (label, origin) in enumerate(sorted(origins.items())):
+        if index == GROUPS:
+            lines.append(f"and {len(origins) - GROUPS} more cleared groups")
+            break
+        lines.append(f"{label} ({plural(len(origin['sources']), 'flop')}, {bounded(origin['clears'], 2, 'clear net')}) "
+                     f"reaches {plural(len(origin['registers']), 'register')} at the pins")
+        _, _, source, roots, _, _ = origin["first"]
+        lines += ["  chain: " + " -> ".join(chain) for chain in walker.chains(source, roots)[:2]]
+    section("Flops cleared between edges behind the data inputs, by cleared group", lines)
+
+    # Take a new cleared group from each register group in turn
+    queues = [[found[0] for found in target["origins"].values()] for target in targets.values()]
+    chosen = []
+    while len(chosen) < EXAMPLES and any(queues):
+        for queue in queues:
+            if queue and len(chosen) < EXAMPLES:
+                chosen.append(queue.pop(0))
+    lines = []
+    for register, pin, source, roots, cleared, cells in chosen:
+        clears = ", ".join(clear_pins(design, source, cleared)) or "cleared in a loop"
+        lines.append(f"example: {display(register)}.{pin} from {display(source)} ({design.cell_of(source).name}, "
+                     f"{clears}){through(design, cells)}")
+    section(f"Paths from flops cleared between edges to the data inputs, {len(chosen)} of {len(paths)}", lines)
 
 
 def plural(count, word, many=None):
@@ -817,13 +1009,17 @@ def main():
                    f"Liberty {' '.join(arguments.liberty)}",
                    f"Case analysis: {' '.join(arguments.constant) or 'none'}",
                    "Clock gate test pins (SCE) that the case analysis holds constant are out of scope. A test pin",
-                   "that is not held is traced like the enable.",
+                   "that is not held is traced like the enable. The data inputs of the registers at the pins",
+                   "are traced under the same case analysis, so a scan input whose enable is held is not traced.",
                    ""]
 
         # Trace pins, clocks and gates
         walker = Walker(design)
-        findings, reached, pin_count, gates = check(design, walker, memories, report)
+        findings, reached, pin_count, gates, registers = check(design, walker, memories, report)
         describe_flops(design, walker, reached, report)
+
+        # Trace the data inputs of the registers at the pins
+        paths = check_data(design, walker, registers, report)
 
         # List the offenders
         offenders = []
@@ -845,12 +1041,22 @@ def main():
             for line in lines:
                 progress(line)
                 report.append("  " + line)
+        report_data_paths(design, walker, paths, report)
+
         seconds = time.time() - started
         counts = (f"{plural(pin_count, 'pin')} of {plural(len(memories), 'memory', 'memories')}, "
-                  f"{plural(len(gates), 'clock gate')}, {plural(len(reached), 'flop')} reached")
+                  f"{plural(len(gates), 'clock gate')}, {plural(len(reached), 'flop')} reached, "
+                  f"{plural(len({name for name, _ in registers}), 'register')} at the pins traced back one register")
+        problems = []
         if offenders:
-            verdict = (f"{NAME}: FAIL ({plural(len(offenders), 'source')} can move memory pins between clock edges; "
-                       f"{counts}; {seconds:.1f} s)")
+            problems.append(f"{plural(len(offenders), 'source')} can move memory pins between clock edges")
+        if paths:
+            sources = len({path[2] for path in paths})
+            problems.append(f"{plural(sources, 'flop')} cleared between edges {'reaches' if sources == 1 else 'reach'} "
+                            f"the data inputs of {plural(len({path[0] for path in paths}), 'register')} at the pins "
+                            f"in {plural(len(paths), 'path')}")
+        if problems:
+            verdict = f"{NAME}: FAIL ({'; '.join(problems)}; {counts}; {seconds:.1f} s)"
             status = 1
         else:
             verdict = f"{NAME}: PASS ({counts}; {seconds:.1f} s)"

@@ -176,22 +176,22 @@ check-memory-resets: $(MEMORY_RESET_NETLIST)
 	python3 scripts/check_memory_resets.py $(MEMORY_RESET_NETLIST) $(MEMORY_RESET_ARGS) \
 		--report $(MEMORY_RESETS)/$(notdir $(basename $(MEMORY_RESET_NETLIST))).txt
 
-# The check on its own cases, which must fail on the hazard and pass on the safe netlist
+# The check on its own cases, which must fail on the clear and data hazards and pass on the safe netlist
 check-memory-resets-cases:
 	@mkdir -p $(MEMORY_RESETS)/cases
 	@status=0; \
-	for expected in hazard:1 safe:0; do \
+	for expected in hazard:1 data_hazard:1 safe:0; do \
 		case=$${expected%:*}; \
 		echo "check-memory-resets-cases: tests/cases/memory_reset_$$case.v"; \
 		python3 scripts/check_memory_resets.py tests/cases/memory_reset_$$case.v $(MEMORY_RESET_ARGS) \
 			--report $(MEMORY_RESETS)/cases/$$case.txt > $(MEMORY_RESETS)/cases/$$case.log 2>&1; \
 		result=$$?; \
-		grep -E '(reaches|chain:|check-memory-resets: (PASS|FAIL|ERROR))' $(MEMORY_RESETS)/cases/$$case.log; \
+		grep -E '(reaches|chain:|example:|check-memory-resets: (PASS|FAIL|ERROR))' $(MEMORY_RESETS)/cases/$$case.log; \
 		if [ $$result -ne $${expected#*:} ]; then \
 			echo "check-memory-resets-cases: the $$case case ended with $$result, not $${expected#*:}"; status=1; \
 		fi; \
 	done; \
-	test $$status -eq 0 && echo "check-memory-resets-cases: the hazard case fails and the safe case passes"; \
+	test $$status -eq 0 && echo "check-memory-resets-cases: the hazard cases fail and the safe case passes"; \
 	exit $$status
 
 # The check on release 1.2's netlists, which must fail, and on the patched ones, which must pass

@@ -21,6 +21,8 @@ module hsu_register_master (
 
   bit resets_with_port = 1;
   bit drops_on_core_reset = 0;
+  bit holds_after_ack = 0;
+  bit holding = 0;
   bit open = 0;
   bit open_write;
   bit [9:0] open_address;
@@ -36,6 +38,10 @@ module hsu_register_master (
   longint total_access_cycles = 0;
   int edges_since_reset = 0;
   bit reset_seen = 0;
+  int access_edges = 0;
+  bit retaken = 0;
+  bit retake_timing = 0;
+  int retake_edges = 0;
 
   bit reading = 0;
   bit ack_before = 0;
@@ -68,9 +74,15 @@ module hsu_register_master (
     if (drops_on_core_reset && reg_req) drop_request();
   end
 
-  // Take a request still held after a reset as a new one
+  // Take a request still held after a reset as a new one, also one already acknowledged
   always @(posedge core_rst_n or posedge reg_rst_n) begin
-    if (open && open_write && core_rst_n && reg_rst_n) board.write_begin(open_address, open_data, $realtime);
+    if ((open || holding) && reg_req && core_rst_n && reg_rst_n) begin
+      open = 1;
+      retaken = 1;
+      retake_timing = 1;
+      retake_edges = 0;
+      if (open_write) board.write_begin(open_address, open_data, $realtime);
+    end
   end
 
   // Apply a write at its acknowledge
@@ -89,6 +101,12 @@ module hsu_register_master (
       reset_seen = 1;
     end else begin
       edges_since_reset++;
+    end
+
+    // Count the edges from a retaken request to the first that samples reg_ack high
+    if (retake_timing && reg_rst_n && core_rst_n) begin
+      retake_edges++;
+      if (reg_ack) retake_timing = 0;
     end
     if (!checks_on || $realtime == reset_ns) begin
       in_reset_before = 1;
@@ -131,6 +149,8 @@ module hsu_register_master (
     reg_req = 1'b1;
     reading = !write;
     dropped = 0;
+    retaken = 0;
+    retake_timing = 0;
     open = 1;
     open_write = write;
     open_address = address;
@@ -152,6 +172,7 @@ module hsu_register_master (
         return;
       end
     end
+    access_edges = waited + 1;
     if (timed && !reset_seen) begin
       accesses++;
       total_access_cycles += waited + 1;
@@ -164,6 +185,30 @@ module hsu_register_master (
     value = reg_rdata;
     if (!write) board.read_done(address, reg_rdata, open_request_ns, ack_rise_ns);
     open = 0;
+
+    // Keep reg_req high past reg_ack while asked to
+    // A reset meanwhile makes the block take the request again, so wait for that reg_ack too.
+    if (holds_after_ack) begin
+      holding = 1;
+      while (holds_after_ack && !dropped) @(negedge reg_clk);
+      holding = 0;
+      waited = 0;
+      while (open && !dropped) begin
+        @(posedge reg_clk);
+        if (reg_ack && reg_rst_n && core_rst_n) break;
+        waited++;
+        if (waited > ACK_LIMIT) begin
+          board.fail($sformatf("no reg_ack for the access to 0x%03h taken again after a reset", address));
+          open = 0;
+          reg_req = 1'b0;
+          return;
+        end
+      end
+      if (dropped) return;
+      if (open && !write) board.read_done(address, reg_rdata, open_request_ns, ack_rise_ns);
+      value = reg_rdata;
+      open = 0;
+    end
     @(negedge reg_clk);
     reg_req = 1'b0;
     reading = 0;

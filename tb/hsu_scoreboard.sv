@@ -283,7 +283,7 @@ package hsu_scoreboard;
           registers.row_candidates(line.configs[c].tile[k], line.configs[c].row(k), line.last_ns,
                                    line.first_valid_ns, candidates, row_known);
           if (!row_known) begin
-            fail($sformatf("bench: line %0d seam %0d uses tile %0d row %0d, which was never written",
+            fail($sformatf("bench: line %0d seam %0d uses tile %0d row %0d, which was never written from known data",
                            line.id, k, line.configs[c].tile[k], line.configs[c].row(k)));
             return;
           end

@@ -477,6 +477,7 @@ module hsu_tb;
       "reset_min": run_reset_min();
       "mask_rows": run_mask_rows();
       "reset_tiles": run_reset_tiles();
+      "tile_write_reset": run_tile_write_reset();
       default: board.fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1333,3 +1333,189 @@
     check_tiles("after resets across row fetches");
     master.drops_on_core_reset = 0;
   endtask
+
+  // Code that a lane sends for a line nozzle it covers
+  function automatic bit [1:0] lane_code(line_record line, bar_config setup, int lane, int x);
+    int n;
+    n = x - setup.start(lane);
+    return line.received[lane][n / HEAD_BEAT_NOZZLES][2 * (n % HEAD_BEAT_NOZZLES) +: 2];
+  endfunction
+
+  // Read a seam's row back from a printed line
+  // Every nozzle of the line must carry a drop and both heads must cover the whole blend region, so that
+  // each mask bit shows as the head that prints its nozzle. A nozzle printed by both heads or by neither
+  // leaves the row unread.
+  function automatic bit seam_row_shown(line_record line, int seam, output row_t row);
+    bar_config setup;
+    setup = line.configs[0];
+    row = '0;
+    for (int i = 0; i < BLEND_NOZZLES; i++) begin
+      int x;
+      bit left;
+      bit right;
+      x = setup.blend_start(seam) + i;
+      left = lane_code(line, setup, seam, x) != 0;
+      right = lane_code(line, setup, seam + 1, x) != 0;
+      if (left == right) return 0;
+      row[i] = left;
+    end
+    return 1;
+  endfunction
+
+  // Cases of run tile_write_reset, one seam each
+  string case_label[$];
+  int case_tile[$];
+  int case_row[$];
+  row_t case_old[$];
+  row_t case_new[$];
+  int retake_shortest;
+  int retake_longest;
+
+  // Store a row, then write it again with reg_req held through a reset
+  // A reset before reg_ack drops the access and one after reg_ack cuts the handshake. In both cases the
+  // block takes the held request again once the reset ends, so the row must hold the new TILE_DATA.
+  task automatic held_tile_write(bit after_ack, bit both, int edges, real fraction, realtime length_ns,
+                                 int tile, int row, row_t old_row, row_t new_row);
+    word_t command;
+    realtime request_ns;
+    string label;
+    command = word_t'(row) | (word_t'(tile) << 8);
+
+    // Store the old row and load the new data
+    write_register(ADDR_TILE_DATA_LO, old_row[31:0]);
+    write_register(ADDR_TILE_DATA_HI, old_row[63:32]);
+    write_register(ADDR_TILE_WRITE, command);
+    write_register(ADDR_TILE_DATA_LO, new_row[31:0]);
+    write_register(ADDR_TILE_DATA_HI, new_row[63:32]);
+
+    // Raise reg_req and assert the reset at the chosen offset
+    master.holds_after_ack = after_ack;
+    background_done = 0;
+    fork
+      begin
+        write_register(ADDR_TILE_WRITE, command);
+        background_done = 1;
+      end
+    join_none
+    wait (reg_req);
+    request_ns = $realtime;
+    if (after_ack) wait (reg_ack);
+    repeat (edges) @(posedge reg_clk);
+    @(posedge core_clk);
+    #(fraction * core_period_ns);
+    if (!after_ack && (reg_ack || master.ack_rise_ns > request_ns))
+      board.fail($sformatf("bench: the reset meant for before reg_ack comes %0.1f ns after it",
+                           $realtime - master.ack_rise_ns));
+    label = $sformatf("tile %0d row 0x%02h, %s reset %0.1f ns, %0.2f reg_clk cycles after reg_req", tile, row,
+                      both ? "both" : "core", length_ns, ($realtime - request_ns) / reg_period_ns);
+    if (after_ack)
+      label = {label, $sformatf(" and %0.2f after reg_ack", ($realtime - master.ack_rise_ns) / reg_period_ns)};
+    else
+      label = {label, ", before reg_ack"};
+    pulse_reset(1, both, length_ns);
+    note_core_reset();
+    master.holds_after_ack = 0;
+    wait (background_done);
+    if (!master.retaken)
+      board.fail($sformatf("bench: the held TILE_WRITE to %s was not taken again", label));
+    phase($sformatf("seam %0d: %s; reg_ack %0d reg_clk edges after the reset ended", case_label.size() + 1, label,
+                    master.retake_edges));
+    if (master.retake_edges < retake_shortest) retake_shortest = master.retake_edges;
+    if (master.retake_edges > retake_longest) retake_longest = master.retake_edges;
+    case_label.push_back(label);
+    case_tile.push_back(tile);
+    case_row.push_back(row);
+    case_old.push_back(old_row);
+    case_new.push_back(new_row);
+  endtask
+
+  // Print one line whose seams 1 to N read the rows of the cases, then check each row as printed
+  task automatic check_held_rows();
+    line_record line;
+    int good;
+    for (int k = 0; k < SEAMS; k++) begin
+      if (k >= 1 && k <= case_row.size()) write_seam(0, k, case_tile[k - 1], phase_for_row(0, case_row[k - 1]));
+      else write_seam(0, k, 0, phase_for_row(0, 0));
+    end
+    wait_port_idle();
+    send_line(0, line, 1);
+    wait_done(line);
+    if (!line.done) return;
+    good = 0;
+    foreach (case_row[i]) begin
+      row_t shown;
+      string outcome;
+      if (!seam_row_shown(line, i + 1, shown)) begin
+        board.fail($sformatf("seam %0d (%s): the blend region has nozzles printed twice or never", i + 1,
+                             case_label[i]));
+        continue;
+      end
+      if (shown == case_new[i]) begin
+        good++;
+        continue;
+      end
+      outcome = $sformatf("0x%016h", shown);
+      if (shown == case_old[i]) outcome = {outcome, ", the row as it was"};
+      else if (shown == '0) outcome = {outcome, ", a row of zeros"};
+      board.fail($sformatf("seam %0d (%s) prints row %s, expected the written 0x%016h", i + 1, case_label[i],
+                           outcome, case_new[i]));
+    end
+    phase($sformatf("%0d of %0d rows hold the data written through the reset", good, case_row.size()));
+    case_label.delete();
+    case_tile.delete();
+    case_row.delete();
+    case_old.delete();
+    case_new.delete();
+  endtask
+
+  // Run tile_write_reset: a TILE_WRITE whose reg_req is held through a core reset, alone or with the port reset
+  task automatic run_tile_write_reset();
+    real fractions[3];
+    int edges[8];
+    realtime length_ns;
+    int count;
+    fractions = '{0.1, 0.45, 0.8};
+    edges = '{2, 0, 1, 3, 4, 2, 0, 1};
+    length_ns = 4.0 * (reg_period_ns > core_period_ns ? reg_period_ns : core_period_ns);
+    retake_shortest = 1000;
+    retake_longest = 0;
+    master.resets_with_port = 0;
+    master.drops_on_core_reset = 0;
+
+    // Seams without a case read tile 0 row 0
+    phase("load tile 0 row 0 and time a tile write from reg_req to reg_ack");
+    write_register(ADDR_TILE_DATA_LO, $urandom);
+    write_register(ADDR_TILE_DATA_HI, $urandom);
+    write_register(ADDR_TILE_WRITE, 32'h0000_0000);
+    write_register(ADDR_TILE_WRITE, 32'h0000_0000);
+    phase($sformatf("the tile write takes %0d reg_clk cycles from reg_req to reg_ack", master.access_edges));
+
+    count = 0;
+    for (int after_ack = 0; after_ack < 2; after_ack++) begin
+      phase($sformatf("reg_req held through a reset %s reg_ack, each case on a seam of its own",
+                      after_ack ? "after" : "before"));
+      for (int both = 0; both < 2; both++) begin
+        foreach (edges[n]) begin
+          row_t old_row;
+          row_t new_row;
+          int tile;
+          int row;
+
+          // Give every case a tile, a row and data of its own
+          tile = (3 + count) % 4;
+          row = (8'hC9 + 37 * count) % 256;
+          do old_row = {$urandom, $urandom}; while (old_row == '0);
+          do new_row = {$urandom, $urandom}; while (new_row == '0 || new_row == old_row);
+          if (count == 0) new_row = 64'h46C4_1CED_4542_B671;
+          held_tile_write(after_ack, both, edges[n], fractions[n % 3], n % 2 == 0 ? length_ns : 2.5 * length_ns,
+                          tile, row, old_row, new_row);
+          count++;
+        end
+      end
+      phase("print a line that reads every row written through a reset");
+      check_held_rows();
+    end
+    phase($sformatf("%0d held tile writes, each acknowledged %0d to %0d reg_clk edges after its reset ended",
+                    count, retake_shortest, retake_longest));
+    master.resets_with_port = 1;
+  endtask

@@ -29,6 +29,7 @@ module memory_reset_safe (core_clk, core_rst_n, scan_en, test_mode, request, wri
   wire write_flag;
   wire [1:0] address;
   wire [1:0] din;
+  wire chain_in;
 
   // Constants
   sg13g2_tiehi tie_high (.L_HI(high));
@@ -46,22 +47,26 @@ module memory_reset_safe (core_clk, core_rst_n, scan_en, test_mode, request, wri
   sg13g2_dfrbpq_1 \u_reset.seen_n  (.CLK(core_clk), .D(reset_buffered), .RESET_B(high), .Q(seen_n));
   sg13g2_mux2_1 \u_reset.port_mux  (.A0(seen_n), .A1(core_rst_n), .S(test_mode), .X(port_reset_n));
 
-  // Clock gate enabled by a flop cleared through its D input
-  sg13g2_and2_1 unit_clear (.A(request), .B(reset_buffered), .X(unit_request));
+  // Clock gate enabled by a flop cleared through its D input by the clocked reset level
+  sg13g2_and2_1 unit_clear (.A(request), .B(port_reset_n), .X(unit_request));
   sg13g2_dfrbpq_1 \u_mask.unit_enable$_DFF_P_  (.CLK(core_clk), .D(unit_request), .RESET_B(unit_enable_reset_n), .Q(unit_enable));
   sg13g2_slgcp_1 \u_mask.u_unit_gate.u_gate  (.CLK(core_clk), .GATE(unit_enable), .SCE(scan_en), .GCLK(unit_clk));
   sg13g2_buf_4 clock_tree (.A(unit_clk), .X(unit_clk_buffered));
 
-  // Memory controls cleared through D, the write flag by the clocked reset level
-  sg13g2_and2_1 enable_clear (.A(request), .B(reset_buffered), .X(enable_next));
+  // Memory controls cleared through D by the clocked reset level, the write flag on its clear pin too
+  sg13g2_and2_1 enable_clear (.A(request), .B(port_reset_n), .X(enable_next));
   sg13g2_dfrbpq_1 \u_mask.enable[0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(enable_next), .RESET_B(enable_reset_n), .Q(enable));
-  sg13g2_and2_1 write_clear (.A(write_request), .B(reset_buffered), .X(write_next));
+  sg13g2_and2_1 write_clear (.A(write_request), .B(port_reset_n), .X(write_next));
   sg13g2_dfrbpq_1 \u_mask.write_flag[0]$_DFF_PN0_  (.CLK(unit_clk_buffered), .D(write_next), .RESET_B(port_reset_n), .Q(write_flag));
+
+  // Scan chain from a flop on the reset tree, shifted only with scan_en
+  sg13g2_dfrbpq_1 \u_readout.busy$_DFF_PN0_  (.CLK(core_clk), .D(request), .RESET_B(reset_buffered), .Q(chain_in));
 
   // Address and data with their clear tied off
   sg13g2_dfrbpq_1 \u_mask.address[0][0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(row[0]), .RESET_B(high), .Q(address[0]));
   sg13g2_dfrbpq_1 \u_mask.address[0][1]$_DFF_P_  (.CLK(unit_clk_buffered), .D(row[1]), .RESET_B(high), .Q(address[1]));
-  sg13g2_dfrbpq_1 \u_mask.din[0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(request), .RESET_B(high), .Q(din[0]));
+  sg13g2_sdfrbpq_1 \u_mask.din[0]$_DFF_P_  (.CLK(unit_clk_buffered), .D(request), .SCD(chain_in), .SCE(scan_en),
+    .RESET_B(high), .Q(din[0]));
   sg13g2_inv_1 din_invert (.A(din[0]), .Y(din[1]));
 
   RM_IHPSG13_1P_256x64_c2_bm_bist \u_mask.g_tile[0].u_memory.u_memory  (
