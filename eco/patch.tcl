@@ -221,15 +221,15 @@ if {[llength $registers]} {
 }
 
 # Sweep the cells that drive nothing now
-# Registers, memories and clock tree cells stay.
+# Registers, memories and clock gates stay. A buffer of a reset or enable tree, which the flow marks
+# dont-touch, goes too once every register it fed has lost that clear.
 set removed {}
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst findITerm CLK] ne "NULL"
-        || [$inst findITerm GCLK] ne "NULL"} {
+    if {[$master getType] ne "CORE" || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
       continue
     }
     set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
@@ -246,19 +246,29 @@ while {$sweeping} {
     if {$used} {
       continue
     }
+    set marked {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         patch_drop $net
+        if {[$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          lappend marked $net
+        }
       }
     }
     lappend removed [list [$inst getName] [$master getName]]
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
+    foreach net $marked {
+      $net setDoNotTouch 1
+    }
     set sweeping 1
   }
 }
 foreach net [$block getNets] {
   if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
   }
 }

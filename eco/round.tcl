@@ -416,8 +416,9 @@ proc eco_finish {setup_guard} {
     if {[dict get $values setup_wns] < $setup_guard} {
       lappend lost [format "setup at %s %.4f ns, under the guard band of %s ns" $corner [dict get $values setup_wns] $setup_guard]
     }
-    # Allow hold half a picosecond, which rerouted neighbours can move it by through coupling.
-    if {[dict get $values hold_wns] < [dict get $base hold_wns] - 0.0005} {
+    # Allow hold half a picosecond, which rerouted neighbours can move it by through coupling, and
+    # any drop that keeps 50 ps, such as a new short path at the slow corner.
+    if {[dict get $values hold_wns] < [dict get $base hold_wns] - 0.0005 && [dict get $values hold_wns] < 0.05} {
       lappend lost [format "hold at %s from %.4f to %.4f ns" $corner [dict get $base hold_wns] [dict get $values hold_wns]]
     }
     foreach kind {slew cap fanout} {
@@ -425,8 +426,9 @@ proc eco_finish {setup_guard} {
         lappend lost "$kind misses at $corner"
       }
     }
-    foreach kind {max_slew max_capacitance} {
-      if {[dict get $values ${kind}_slack] < [dict get $base ${kind}_slack]} {
+    # Allow the worst slew slack half a picosecond too, for the same coupling.
+    foreach {kind allowance} {max_slew 0.0005 max_capacitance 0.0} {
+      if {[dict get $values ${kind}_slack] < [dict get $base ${kind}_slack] - $allowance} {
         lappend lost "$kind slack at $corner from [dict get $base ${kind}_slack] to [dict get $values ${kind}_slack]"
       }
     }

@@ -19,14 +19,15 @@ def = "build/hsu_150/patch/hsu$fill.def"
 gds = "build/hsu_150/patch/hsu.filled.gds"
 
 # The patch starts from release 1.2's routed layout of this revision, rebuilt from that release's
-# commit. It changes the logic of the registers at the tile memories' pins (review finding H1), so
-# logic is let go. Its two new registers join a leaf of the core clock tree, whose cells and places
-# stay, and the cells that it sweeps as dead are the only start cells that leave.
+# commit. It changes the reset of the registers at the tile memories' pins and of those that feed them
+# (review findings H1 and H4), so logic is let go. Its two new registers join a leaf of the core clock
+# tree, whose cells and places stay, and the cells that it sweeps as dead are the only start cells
+# that leave.
 [frozen]
 start = "build/release-1.2/build/hsu_150/round1/hsu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_reset.core_seen_n*"]
-reason = "the functional patch of H1 adds the registers u_reset.core_seen_n[0] and [1] on the core clock"
+reason = "the functional patch of H1 and H4 adds the registers u_reset.core_seen_n[0] and [1] on the core clock"
 
 # Cells touched by the patch alone
 [[goal]]
