@@ -285,26 +285,29 @@ check-flow: $(ROUTE_DB)
 
 # Continuous integration
 # CI builds the release path: the RTL's checks, release 1.2's layouts from their commit, the patch of
-# both revisions and its proofs. The layout flow of the current RTL from scratch, the fill and every
-# sign-off judgement of a layout are left to make signoff.
+# both revisions, its proofs, and the early sign-off and routed-layout checks of the patched layouts.
+# The layout flow of the current RTL from scratch, the fill and every whole sign-off judgement of a
+# layout are left to make signoff.
 .PHONY: ci
 ci:
-	@echo "ci: 1 of 8, design and bench checks"
+	@echo "ci: 1 of 9, design and bench checks"
 	@$(MAKE) --no-print-directory bench
-	@echo "ci: 2 of 8, synthesis of the RTL and its proof"
+	@echo "ci: 2 of 9, synthesis of the RTL and its proof"
 	@$(MAKE) --no-print-directory equiv-synth
-	@echo "ci: 3 of 8, the tile memory reset check on its cases and on the synthesized netlist"
+	@echo "ci: 3 of 9, the tile memory reset check on its cases and on the synthesized netlist"
 	@$(MAKE) --no-print-directory check-memory-resets-cases check-memory-resets
-	@echo "ci: 4 of 8, release 1.2's layouts from its commit"
+	@echo "ci: 4 of 9, release 1.2's layouts from its commit"
 	@$(MAKE) --no-print-directory frozen
-	@echo "ci: 5 of 8, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
+	@echo "ci: 5 of 9, the release 1.0, 1.1 and 1.2 layouts rebuilt byte for byte"
 	@$(MAKE) --no-print-directory release-1.0-check release-1.1-check release-1.2-check
-	@echo "ci: 6 of 8, the tile memory reset check failing on release 1.2's netlists"
+	@echo "ci: 6 of 9, the tile memory reset check failing on release 1.2's netlists"
 	@$(MAKE) --no-print-directory check-memory-resets-release-1.2
-	@echo "ci: 7 of 8, the patch of both revisions, their floorplan checks and their DEF files against release 1.3's"
+	@echo "ci: 7 of 9, the patch of both revisions, their floorplan checks and their DEF files against release 1.3's"
 	@$(MAKE) --no-print-directory eco eco-floorplan release-1.3-check
-	@echo "ci: 8 of 8, each patched netlist proved against the RTL and checked for tile memory resets"
+	@echo "ci: 8 of 9, each patched netlist proved against the RTL and checked for tile memory resets"
 	@$(MAKE) --no-print-directory eco-equiv check-memory-resets-patch
+	@echo "ci: 9 of 9, the early sign-off and the routed-layout checks of both patched layouts"
+	@$(MAKE) --no-print-directory eco-early eco-check-flow
 	@echo "ci: all passed"
 
 # Own checks of the layout

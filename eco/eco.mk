@@ -140,6 +140,23 @@ eco-floorplan-$(1): $(2)/patch/hsu.gds $$(FROZEN_BASE_DEF)
 		grep -q '^check: pass memories_as_base' $(2)/check/floorplan.log || status=1; \
 		if [ $$$$status -ne 0 ]; then echo "eco-floorplan: failed, see $(2)/check/floorplan.log"; exit 1; fi
 
+# Constraints, endpoints, macros, supplies, wires and the router's violations of the patched layout,
+# as the layout flow's own check holds them
+.PHONY: eco-check-flow-$(1) eco-early-$(1)
+eco-check-flow-$(1): $(2)/patch/units.tsv
+	@echo "eco-check-flow: $(2)/patch/hsu.odb"
+	@mkdir -p $(2)/check
+	HSU_ROUTED_DB=$$(abspath $(2)/patch/hsu.odb) HSU_SRAM_VIEWS=$$(abspath $$(FROZEN_BUILD)/hsu/flow)/sram_views \
+		FLOW_HOME=$$(FLOW_HOME) HSU_CHECK_DIR=$$(abspath $(2)/check) CORE_PERIOD=$(4) \
+		TECH_LEF=$$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+		$$(call layout_session,flow/flow_checks.tcl,$(2)/check/flow.log)
+	python3 flow/check_flow.py --session-log $(2)/check/flow.log --route-log $(2)/patch/patch.log \
+		--drc-report $(2)/patch/route_drc.rpt --pending signoff/pending
+
+# Early sign-off of the patched layout: its constraints in every mode and corner, and the taps
+eco-early-$(1): $(2)/patch/units.tsv
+	signoff run signoff/hsu_$(1).toml --early $(2)/patch/hsu.def --out $(2)/check/early
+
 $$(eval $$(call stage_views,eco$(1),$(2)/patch/hsu.odb))
 
 fill-$(1): $(2)/patch/hsu.filled.gds $(2)/patch/hsu.fillnet.def
@@ -161,8 +178,10 @@ $(eval $(call eco_patch,$(ECO_156),$(FROZEN_156),$(ECO_156_PERIOD),$(FROZEN_BUIL
 $(eval $(call eco_checks,156,$(ECO_156),$(FROZEN_156),$(ECO_156_PERIOD)))
 
 # Both revisions
-.PHONY: eco eco-equiv eco-floorplan fill
+.PHONY: eco eco-equiv eco-floorplan eco-check-flow eco-early fill
 eco: eco-150 eco-156
 eco-equiv: eco-equiv-150 eco-equiv-156
 eco-floorplan: eco-floorplan-150 eco-floorplan-156
+eco-check-flow: eco-check-flow-150 eco-check-flow-156
+eco-early: eco-early-150 eco-early-156
 fill: fill-150 fill-156
