@@ -29,12 +29,12 @@ hsu_150-0.1.3,bench_workload_start_ns,34524
 hsu_150-0.1.3,cell_area_um2,2.08057e+06
 hsu_150-0.1.3,core_area_um2,6.6574e+06
 hsu_150-0.1.3,die_area_um2,6.71974e+06
-hsu_150-0.1.3,eco_cells_touched,70
-hsu_150-0.1.3,excepted_endpoints,15038
+hsu_150-0.1.3,eco_cells_touched,615
+hsu_150-0.1.3,excepted_endpoints,14240
 hsu_150-0.1.3,exceptions,12
 hsu_150-0.1.3,hold_slack_ns,0.095481
 hsu_150-0.1.3,max_delays_ns,6.4
-hsu_150-0.1.3,patch_cells_touched,44
+hsu_150-0.1.3,patch_cells_touched,589
 hsu_150-0.1.3,period_ns,6.6667
 hsu_150-0.1.3,power_mw,146.27
 hsu_150-0.1.3,setup_slack_ns,0.298122
@@ -51,12 +51,12 @@ hsu_150-0.1.4,bench_workload_start_ns,34524
 hsu_150-0.1.4,cell_area_um2,2.08057e+06
 hsu_150-0.1.4,core_area_um2,6.6574e+06
 hsu_150-0.1.4,die_area_um2,6.71974e+06
-hsu_150-0.1.4,eco_cells_touched,70
-hsu_150-0.1.4,excepted_endpoints,15038
+hsu_150-0.1.4,eco_cells_touched,615
+hsu_150-0.1.4,excepted_endpoints,14240
 hsu_150-0.1.4,exceptions,12
 hsu_150-0.1.4,hold_slack_ns,0.008807
 hsu_150-0.1.4,max_delays_ns,6.4
-hsu_150-0.1.4,patch_cells_touched,44
+hsu_150-0.1.4,patch_cells_touched,589
 hsu_150-0.1.4,period_ns,6.6667
 hsu_150-0.1.4,power_mw,147.831
 hsu_150-0.1.4,setup_slack_ns,0.111806
@@ -94,12 +94,12 @@ hsu_156-0.1.3,bench_workload_start_ns,34524
 hsu_156-0.1.3,cell_area_um2,2.08213e+06
 hsu_156-0.1.3,core_area_um2,6.6574e+06
 hsu_156-0.1.3,die_area_um2,6.71974e+06
-hsu_156-0.1.3,eco_cells_touched,476
-hsu_156-0.1.3,excepted_endpoints,15038
+hsu_156-0.1.3,eco_cells_touched,1021
+hsu_156-0.1.3,excepted_endpoints,14240
 hsu_156-0.1.3,exceptions,12
 hsu_156-0.1.3,hold_slack_ns,0.09542
 hsu_156-0.1.3,max_delays_ns,6.4
-hsu_156-0.1.3,patch_cells_touched,44
+hsu_156-0.1.3,patch_cells_touched,589
 hsu_156-0.1.3,period_ns,6.4103
 hsu_156-0.1.3,power_mw,151.983
 hsu_156-0.1.3,setup_slack_ns,0.301255
@@ -116,12 +116,12 @@ hsu_156-0.1.4,bench_workload_start_ns,34524
 hsu_156-0.1.4,cell_area_um2,2.08213e+06
 hsu_156-0.1.4,core_area_um2,6.6574e+06
 hsu_156-0.1.4,die_area_um2,6.71974e+06
-hsu_156-0.1.4,eco_cells_touched,476
-hsu_156-0.1.4,excepted_endpoints,15038
+hsu_156-0.1.4,eco_cells_touched,1021
+hsu_156-0.1.4,excepted_endpoints,14240
 hsu_156-0.1.4,exceptions,12
 hsu_156-0.1.4,hold_slack_ns,0.013294
 hsu_156-0.1.4,max_delays_ns,6.4
-hsu_156-0.1.4,patch_cells_touched,44
+hsu_156-0.1.4,patch_cells_touched,589
 hsu_156-0.1.4,period_ns,6.4103
 hsu_156-0.1.4,power_mw,153.605
 hsu_156-0.1.4,setup_slack_ns,0.109286

@@ -230,6 +230,17 @@ Placement figures have ideal clocks, and global route figures estimated wires.
      - not reported by the incremental route
      - 0
      - 2.08
+   * - E6
+     - release 1.2's base round 1 and raised round 3, functional patch of
+       H1 and H4: 537 cells added, 52 swept in each (a8be380)
+     - patch, routed
+     - base +0.272, on 0.1.4 +0.086; raised +0.385, on 0.1.4 +0.093 (with
+       the fill at sign-off: base +0.233 / +0.046, raised +0.238 / +0.044)
+     - 0
+     - fast +0.097, on 0.1.4 +0.010 (base) and +0.011 (raised)
+     - not reported by the incremental route
+     - 0
+     - 2.08
 
 Sign-off runs
 =============
