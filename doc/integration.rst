@@ -9,15 +9,18 @@ page tells you what the block expects at its boundary and what it hands you.
 
 Every figure below was read from these layouts of release 1.3:
 
-* Base: the functional patch (run E5) of release 1.2's base layout, which is
+* Base: the functional patch (run E6) of release 1.2's base layout, which is
   timing-ECO round 1 (run E3) on the routed layout of release 1.0 (run R17).
-* Raised: the functional patch (run E5) of release 1.2's raised layout,
+* Raised: the functional patch (run E6) of release 1.2's raised layout,
   timing-ECO round 3 (run E4) on rounds 1 and 2 (runs E1 and E2).
 
-The patch adds 41 cells and removes 3 in each revision, for the synchronous
-clear of the tile memory controls (review finding H1). The rounds and the
-patch kept the pins, outline and clock tree of the release 1.0 base, and the
-clock tree gained only the patch's two registers on a leaf. Both revisions
+The patch adds 537 cells and removes 52 in each revision, so that nothing
+at the tile memories' pins moves between clock edges at a core reset and
+the tile data registers keep their value through every reset (review
+findings H1 and H4). Most of the added cells are tie cells on the clear
+pins of registers that lost their reset. The rounds and the patch kept the
+pins, outline and clock tree of the release 1.0 base, and the clock tree
+gained only the patch's two registers on a leaf. Both revisions
 are timed with revision 0.1.4 of the kit's standard-cell Liberty, and both
 also pass on revision 0.1.3, the copy of the layout flow's platform. Where
 one figure is given, it holds for both revisions.
@@ -66,23 +69,23 @@ left out. Min is the earliest early arrival and max the latest late arrival.
 Mean is the mean over the registers of the midpoint between early and late
 arrival, which is the arrival that the port budgets count from. Skew is max
 minus min, so it includes the derates. The figures were read from
-``clock_insertion.txt`` in the views of each revision (commit 2c0f890), on
+``clock_insertion.txt`` in the views of each revision (commit a8be380), on
 revision 0.1.4 of the cells' Liberty, with the metal fill in the
 parasitics. The patch added two registers on a core_clk leaf and changed no
 clock cell, but the fill beside the two revisions' wires differs, and the
-raised revision's core_clk arrives up to 22 ps later.
+raised revision's core_clk arrives up to 20 ps later.
 
 ======  ===================  =========  ======  ======  ======  ======
 Corner  Clock                Registers  Min     Mean    Max     Skew
 ======  ===================  =========  ======  ======  ======  ======
-slow    core_clk, base       19,086     1.932   2.304   2.675   0.743
-slow    core_clk, raised     19,086     1.951   2.321   2.697   0.746
+slow    core_clk, base       19,086     1.930   2.303   2.651   0.721
+slow    core_clk, raised     19,086     1.950   2.320   2.670   0.720
 slow    reg_clk              83         0.396   0.441   0.487   0.091
-typ     core_clk, base       19,086     1.267   1.504   1.745   0.478
-typ     core_clk, raised     19,086     1.280   1.515   1.754   0.474
+typ     core_clk, base       19,086     1.266   1.503   1.744   0.478
+typ     core_clk, raised     19,086     1.279   1.514   1.753   0.474
 typ     reg_clk              83         0.257   0.289   0.322   0.065
-fast    core_clk, base       19,086     0.868   1.045   1.223   0.355
-fast    core_clk, raised     19,086     0.875   1.053   1.230   0.355
+fast    core_clk, base       19,086     0.867   1.044   1.223   0.356
+fast    core_clk, raised     19,086     0.874   1.051   1.230   0.356
 fast    reg_clk              83         0.179   0.204   0.230   0.051
 ======  ===================  =========  ======  ======  ======  ======
 
@@ -100,10 +103,13 @@ time, alone or together. The block releases them through its own
 synchronizers. Hold each one low for at least 4 cycles of core_clk and
 4 cycles of reg_clk, which is 80 ns in functional mode. In test_mode the
 reset pins drive the registers directly, so keep both high while you shift.
-The registers at the tile memories' pins take the core reset at a core_clk
-edge, so keep core_clk running while core_rst_n is low: the tile controls
-clear at the third or fourth rising edge after it falls, and the tile
-contents are kept.
+The registers at the tile memories' pins, and those that feed them, take the
+core reset at a core_clk edge, so keep core_clk running while core_rst_n is
+low: they clear at the third or fourth rising edge after it falls and leave
+the clear two core_clk cycles after the rest of the block. The tile
+contents and TILE_DATA_LO and TILE_DATA_HI are kept through every reset, so
+a TILE_WRITE that you hold through a reset is performed again with the same
+data.
 
 ``scan_en`` and ``test_mode`` are static and both 0 in functional operation.
 Each cycle in which ``hd_fire[B]`` is high counts as one fire, so give one
@@ -414,14 +420,14 @@ nothing or an unknown command, and on any port, named pin or worst slack
 more than 0.5 ps from the slack that the block's own constraints give in the
 session that wrote the file. All 12 files of each revision passed.
 
-Release 1.3's views (commit 2c0f890) passed the same read-back, all six
-constraint files of each revision within 0.5 ps. They were not compared with sign-off
-as release 1.2's were. The table compares, for release 1.2's layouts, the
+Release 1.3's views (commit a8be380) passed the same read-back, all six
+constraint files of each revision within 0.5 ps. They were not compared with
+sign-off as release 1.2's were. The table compares, for release 1.2's layouts, the
 worst slack that the hand-off constraints give on the views' netlist and
 parasitics, both with the fill, with sign-off's fill-aware timing of the
 same layout on revision 0.1.4 (run S10, the views of commit 3cb13ae), in ns.
-The patch leaves the fill-aware worst slacks within 0.3 ps of these (run
-S12c). They agree within 0.03 ps in every mode and at
+The patch leaves the fill-aware worst slacks within 0.7 ps of these (run
+S13a). They agree within 0.03 ps in every mode and at
 every corner but one: at the fast corner the raised revision's functional
 setup slack reads 1.8106 ns in the views and 1.8141 ns at sign-off.
 
@@ -443,19 +449,17 @@ Sign-off on both cell libraries
 -------------------------------
 
 Both revisions' timing passes on revision 0.1.4 of the cells' Liberty and on
-the platform's revision 0.1.3, with the fill in the extraction (run S12c),
-and the whole judgements without it passed every timing item (run S12e).
-The worst slacks over both modes, in ns, of release 1.3's patched layouts;
-the base on 0.1.3 was not judged whole, and its figures without the fill
-are release 1.2's (run S11c), which the patch leaves within 0.3 ps:
+the platform's revision 0.1.3, with the fill in the extraction (run S13a),
+and both revisions pass sign-off whole on both (run S13c). The worst slacks
+over both modes, in ns, of release 1.3's patched layouts:
 
 ========  ========  ===========  ===========  ==========  ==========
 Revision  Library   Setup, slow  Setup, slow  Hold, fast  Hold, fast
                     no fill      fill         no fill     fill
 ========  ========  ===========  ===========  ==========  ==========
 Base      0.1.4     +0.112       +0.046       +0.009      +0.010
-Base      0.1.3     +0.298       +0.227       +0.095      +0.097
-Raised    0.1.4     +0.109       +0.044       +0.013      +0.017
+Base      0.1.3     +0.298       +0.233       +0.095      +0.097
+Raised    0.1.4     +0.109       +0.044       +0.013      +0.016
 Raised    0.1.3     +0.301       +0.238       +0.095      +0.097
 ========  ========  ===========  ===========  ==========  ==========
 
@@ -470,7 +474,7 @@ What was not checked
   and without it; a floating-fill extraction was not run. Where a capture
   clock gains more than its launch the two ends bound a path only up to
   that gain, which run S10 takes on each class's worst path.
-* The release runs (S11c, S12e) leave the kit's extra DRC rules out on a
+* The release runs (S11c, S13c) leave the kit's extra DRC rules out on a
   design of over 10,000 cells. They ran with no marker on both release 1.2
   layouts on 0.1.4 in the main build (runs S10g and S10h), and were not run
   on the patched layouts.

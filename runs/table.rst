@@ -504,3 +504,21 @@ Runs S01 to S07 are those of release 1.0 and have their own records.
      - all
      - SIGNOFF PASS, 31 passed
      - S12
+   * - S13a
+     - a8be380, patches of H1 and H4 with their fill as a net
+     - hsu_150 and hsu_156, both libraries (four runs)
+     - timing
+     - PARTIAL, 8 passed in each
+     - S13
+   * - S13b
+     - a8be380, patches, ``--record``
+     - hsu_150 and hsu_156, both libraries (four runs)
+     - frozen, goals, exceptions
+     - FAIL on goals (figures that ``--only`` leaves out); renewed cells touched and excepted endpoints
+     - S13
+   * - S13c
+     - a8be380, patches with fill, ``--release``
+     - hsu_150 and hsu_156, both libraries (four runs)
+     - all
+     - SIGNOFF PASS, 31 passed, in each
+     - S13
