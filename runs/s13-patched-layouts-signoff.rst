@@ -194,7 +194,9 @@ CI
 
 ``.ci/run`` in a clone of commit 3c44a34 beside the locked limits, with only PATH set and an empty
 home, passed all nine steps in 40 min 40 s (15:06 to 15:47 UTC, beside the fill-aware runs and
-the record renewals), with the patched DEF files equal to ``tests/cases/release-1.3.sha256``.
+the record renewals), with the patched DEF files equal to ``tests/cases/release-1.3.sha256``. It
+passed again in a clone of commit 72220f1, which adds only records and documents, in 35 min 41 s
+(18:06 to 18:42 UTC, alone on the machine).
 
 Not run
 -------
