@@ -1363,11 +1363,15 @@
   endfunction
 
   // Cases of run tile_write_reset, one seam each
-  string case_label[$];
-  int case_tile[$];
-  int case_row[$];
-  row_t case_old[$];
-  row_t case_new[$];
+  typedef struct {
+    string label;
+    int tile;
+    int row;
+    row_t old_row;
+    row_t new_row;
+  } held_case;
+
+  held_case held_cases[$];
   int retake_shortest;
   int retake_longest;
 
@@ -1418,15 +1422,11 @@
     wait (background_done);
     if (!master.retaken)
       board.fail($sformatf("bench: the held TILE_WRITE to %s was not taken again", label));
-    phase($sformatf("seam %0d: %s; reg_ack %0d reg_clk edges after the reset ended", case_label.size() + 1, label,
+    phase($sformatf("seam %0d: %s; reg_ack %0d reg_clk edges after the reset ended", held_cases.size() + 1, label,
                     master.retake_edges));
     if (master.retake_edges < retake_shortest) retake_shortest = master.retake_edges;
     if (master.retake_edges > retake_longest) retake_longest = master.retake_edges;
-    case_label.push_back(label);
-    case_tile.push_back(tile);
-    case_row.push_back(row);
-    case_old.push_back(old_row);
-    case_new.push_back(new_row);
+    held_cases.push_back('{label, tile, row, old_row, new_row});
   endtask
 
   // Print one line whose seams 1 to N read the rows of the cases, then check each row as printed
@@ -1434,7 +1434,8 @@
     line_record line;
     int good;
     for (int k = 0; k < SEAMS; k++) begin
-      if (k >= 1 && k <= case_row.size()) write_seam(0, k, case_tile[k - 1], phase_for_row(0, case_row[k - 1]));
+      if (k >= 1 && k <= held_cases.size())
+        write_seam(0, k, held_cases[k - 1].tile, phase_for_row(0, held_cases[k - 1].row));
       else write_seam(0, k, 0, phase_for_row(0, 0));
     end
     wait_port_idle();
@@ -1442,30 +1443,26 @@
     wait_done(line);
     if (!line.done) return;
     good = 0;
-    foreach (case_row[i]) begin
+    foreach (held_cases[i]) begin
       row_t shown;
       string outcome;
       if (!seam_row_shown(line, i + 1, shown)) begin
         board.fail($sformatf("seam %0d (%s): the blend region has nozzles printed twice or never", i + 1,
-                             case_label[i]));
+                             held_cases[i].label));
         continue;
       end
-      if (shown == case_new[i]) begin
+      if (shown == held_cases[i].new_row) begin
         good++;
         continue;
       end
       outcome = $sformatf("0x%016h", shown);
-      if (shown == case_old[i]) outcome = {outcome, ", the row as it was"};
+      if (shown == held_cases[i].old_row) outcome = {outcome, ", the row as it was"};
       else if (shown == '0) outcome = {outcome, ", a row of zeros"};
-      board.fail($sformatf("seam %0d (%s) prints row %s, expected the written 0x%016h", i + 1, case_label[i],
-                           outcome, case_new[i]));
+      board.fail($sformatf("seam %0d (%s) prints row %s, expected the written 0x%016h", i + 1, held_cases[i].label,
+                           outcome, held_cases[i].new_row));
     end
-    phase($sformatf("%0d of %0d rows hold the data written through the reset", good, case_row.size()));
-    case_label.delete();
-    case_tile.delete();
-    case_row.delete();
-    case_old.delete();
-    case_new.delete();
+    phase($sformatf("%0d of %0d rows hold the data written through the reset", good, held_cases.size()));
+    held_cases.delete();
   endtask
 
   // Run tile_write_reset: a TILE_WRITE whose reg_req is held through a core reset, alone or with the port reset
